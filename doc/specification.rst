@@ -1,0 +1,458 @@
+Baarn-RTT specification
+=======================
+
+Baarn-RTT is the round-trip timing engine of a Bluetooth LE channel-sounding
+SoC. For each sounding step it captures 400 complex samples from the modem,
+builds a GFSK replica of the step's sounding sequence, correlates the two at 8
+lags and 4 quarter-sample phases, fits the correlation peak and writes a 32-bit
+time of arrival into a result SRAM. Software reads the results over a register
+port. The block is hardened flat on IHP SG13G2 as one level, ``baarn_rtt``,
+with ``clk_core`` at 117.5 MHz (8.51 ns).
+
+This document fixes every bit and cycle that the reference model
+(``model/rtt_model.py``) and the testbench rely on. The ports and registers are
+specified in :doc:`interface`, and the review findings in :doc:`design_review`.
+
+Step timeline
+-------------
+
+A step starts with the sample that carries ``mdm_first``. That transfer also
+carries the sequence bits (``mdm_seq``), the sequence length (``mdm_seq_long``)
+and the carrier offset (``mdm_offset``). The step then takes 400 samples,
+indices 0 to 399. At 8 MS/s a sample arrives every 14.6875 ``clk_core``
+cycles, so a step lasts 5,875 cycles. The link may also deliver one sample
+per cycle, and ``mdm_ready`` then applies back-pressure.
+
+The samples of a step are written to capture bank *b* and its replica words
+to replica bank *b*. Banks 0 and 1 form two bank pairs, and consecutive
+steps use them in turn. Each pair has a context register, written when the
+step's first sample is accepted, that holds the step's offset, sequence
+length, time base and result index. A pair and its context are released
+when the step's result has been written.
+
+Sample 399 of a step is accepted only when the correlator is free, so that
+correlation starts a fixed number of cycles after it. The correlator runs
+*P* = ceil(32 / LANES) passes over the pair, back to back, and the result
+is written a fixed number of cycles after the last pass. With A the cycle
+in which sample 399 is accepted, the timing is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - capture write of sample 399
+     - A + 1
+   * - first capture read of pass *j*
+     - A + 2 + 407 *j*
+   * - accumulation of product *n* (0 to 399) in pass *j*
+     - A + 16 + 407 *j* + *n*
+   * - last accumulate of pass *j*
+     - A + 415 + 407 *j*
+   * - result write, ``rtt_done`` high
+     - A + 426 + 407 (*P* - 1)
+
+An accumulation "in cycle c" means that the accumulators take the new value
+at the clock edge that ends cycle c. The peak-to-timestamp latency is
+therefore 11 cycles in every step, against the limit of 20. At the planned 8
+lanes (*P* = 4) the result is written 1,647 cycles (14.02 us) after sample
+399 is accepted, against the step deadline of 24 us. At 6 lanes (*P* = 6) it
+is 2,461 cycles (20.9 us), and at 12 lanes (*P* = 3) 1,240 cycles (10.6 us).
+
+The correlator takes about 1,630 cycles a step, so the engine sustains about
+28 MS/s in bursts. At 8 MS/s it idles for about 4,200 cycles a step.
+
+Time base
+---------
+
+The coarse sample counter is a 32-bit counter that advances by one in every
+cycle in which ``mdm_tick`` is high. The modem raises ``mdm_tick`` for one
+cycle at the start of every modem sample period, whether or not it offers a
+sample, so the counter counts sample periods of 125 ns and wraps modulo
+2^32. It counts while the engine is disarmed. A core reset clears it, and
+software can write it through the ``COARSE`` register, for example to start
+it near its wrap. A write takes effect in the cycle in which the core
+performs it, and a tick in that cycle is lost.
+
+A step's coarse count is the value of the counter in the first cycle in
+which its first sample is offered, that is, the first of the cycles with
+``mdm_valid`` and ``mdm_first`` high that end in the acceptance. A tick in
+that same cycle is not included. The step's time of arrival is therefore
+measured from the sample period in which the modem offered the sample, even
+when back-pressure delays the transfer. The modem must not withdraw a sample
+that it has offered.
+
+The turnaround and group delay of a step are the values of the
+``TURNAROUND`` and ``GROUP_DELAY`` registers in the cycle in which its first
+sample is accepted.
+
+Framing
+-------
+
+Samples are accepted only while the engine is armed or a step is being
+captured, as :doc:`interface` details. Two framing errors are handled:
+
+* A sample with ``mdm_first`` high while a step is being captured (a step cut
+  short, or a misplaced first sample) abandons that step. The sample starts a
+  new step in the same bank pair, with its own context and the same result
+  index. The abandoned step writes no result.
+* A sample without ``mdm_first`` while no step is being captured is accepted
+  and discarded.
+
+Both set the ``FRAME`` event. After 256 completed steps since arming, the
+engine disarms itself and accepts no further first sample until software
+arms it again, which restarts at result entry 0.
+
+Datapath formats
+----------------
+
+Samples
+~~~~~~~
+
+``mdm_i`` and ``mdm_q`` are 12-bit two's complement. The capture word of a
+sample is ``{8'b0, I, Q}``, with I in bits 23:12 and Q in bits 11:0, at
+address *m* (the sample index) of the capture bank.
+
+Derotator
+~~~~~~~~~
+
+The offset is a phase step per sample in units of 2^-16 turn (16 bits,
+modulo 2^16). The derotator removes a carrier whose phase advances by the
+offset every sample. For sample *m* of a pass the phase is
+
+    theta(m) = (m x offset) mod 2^16
+
+which restarts at zero at sample 0 of every pass. The table index is
+i = theta(m)[15:8], and the tables hold
+
+    C[i] = floor(2047 cos(2 pi i / 256) + 0.5)
+
+    S[i] = floor(2047 sin(2 pi i / 256) + 0.5)
+
+The derotated sample is the product with C - jS, rounded and saturated:
+
+    y_I = sat((x_I C + x_Q S + 1024) >>> 11)
+
+    y_Q = sat((x_Q C - x_I S + 1024) >>> 11)
+
+where >>> is an arithmetic shift (a floor) and sat clamps to -2,047 to
+2,047. A full-scale sample would otherwise exceed 12 bits at some phases,
+and the clamp keeps every lane product within the accumulator's range.
+Samples past index 399 read as zero and stay zero.
+
+GFSK replica
+~~~~~~~~~~~~
+
+The replica of a sequence of *N* bits (*N* = 32 when ``mdm_seq_long`` is 0,
+using ``mdm_seq[31:0]``, and 96 when it is 1) is built on a grid of 16
+positions per symbol. Symbol *k* is bit ``mdm_seq[k]``, with
+a\ :sub:`k` = +1 for a 1 and -1 for a 0, and a\ :sub:`k` = 0 for *k* < 0 and
+*k* >= *N*. Symbol *k* occupies positions 16 *k* to 16 *k* + 15, and sample
+*n* stands at position 4 *n*.
+
+The phase pulse table holds the Gaussian phase pulse for BT 0.5 over three
+symbols, centred on its symbol:
+
+    Q[j] = floor(64 G((j - 24) / 16) + 0.5),  j = 0 to 47
+
+with G the integral of g(u) = erf(kappa (u + 0.5)) - erf(kappa (u - 0.5)),
+kappa = pi x 0.5 x sqrt(2 / ln 2), from -1.5 to the argument, divided by its
+integral from -1.5 to 1.5. Q rises from 0 to 64, and 64 steps are a quarter
+turn, so each symbol moves the phase by a quarter turn (index 0.5). The
+phase at position *x*, with *x* = 16 *s* + *r* and 0 <= *r* < 16, is, in
+units of 1/256 turn,
+
+    phi(x) = (64 A(s) + a(s+1) Q[r] + a(s) Q[16 + r] + a(s-1) Q[32 + r]) mod 256
+
+where A(s) is the sum of a\ :sub:`k` over all *k* <= *s* - 2, the symbols
+whose pulse has ended. The replica at phase *p* (0 to 3) for sample *n* is
+taken at position 4 *n* - *p*, a quarter sample earlier per phase step, with
+
+    r_I = floor(7 cos(2 pi phi / 256) + 0.5),  r_Q = floor(7 sin(2 pi phi / 256) + 0.5)
+
+as 4-bit two's complement. The replica word for sample *n* holds phase *p*
+in bits 8 *p* + 7 to 8 *p* (I in the upper nibble, Q in the lower). Words
+for *n* >= 4 *N* are zero. They are never written to the replica bank, and
+the correlator forces them to zero when it reads them. The tables are
+generated by ``model/gen_tables.py`` into ``rtl/rtt_tables.svh`` and the
+model's own copy.
+
+Correlation
+~~~~~~~~~~~
+
+Point *c* (0 to 31) has phase *p* = *c* div 8 and lag *L* = *c* mod 8, and its
+time index is *t* = 4 *L* + *p* in quarter samples. Its correlation is
+
+    X(c) = sum over n = 0 to 399 of y[n + L] conj(r_p[n])
+
+with y the derotated samples (zero past index 399). The real part is
+y_I r_I + y_Q r_Q and the imaginary part y_Q r_I - y_I r_Q. Each part
+fits the 25-bit accumulator exactly, since one product part is at most
+2 x 2,047 x 8 and 400 of them stay below 2^24.
+
+Point *c* is computed in pass *c* div LANES by lane *c* mod LANES. Lanes
+whose point would be 32 or more are idle in the last pass.
+
+Magnitude and peak
+~~~~~~~~~~~~~~~~~~
+
+The magnitude of point *c* takes the top 16 bits of each accumulator,
+a = X[24:9] (the floor of X / 512), squares them and truncates each square
+to 24 bits by dropping its 7 least significant bits:
+
+    M = (a_I^2 >> 7) + (a_Q^2 >> 7)
+
+which is at most 2^24 and fits 25 bits. The magnitudes are indexed by time
+index, M(t). The peak *t** is the time index of the largest magnitude, and of
+equal magnitudes the smaller time index wins. Because passes do not arrive in
+time order, every compare, in the tree and in the running maximum, compares
+the magnitude and then the time index.
+
+Fit and divider
+~~~~~~~~~~~~~~~
+
+A peak at *t** = 0 or 31 has no neighbour on one side. Its quotient is 0 and
+the result's edge flag is set. An all-zero correlation gives *t** = 0 and
+therefore the edge flag. Otherwise the fit uses the neighbours in time order:
+
+    num = M(t*-1) - M(t*+1)
+
+    den = M(t*-1) + M(t*+1) - 2 M(t*)
+
+    q = trunc(512 num / den)
+
+with the quotient truncated toward zero. This is the parabola's vertex offset
+in units of 1/1024 quarter sample. Because the earlier neighbour is always
+strictly smaller than the peak, den is negative and never zero, |num| <= |den|,
+and q lies in -511 to 512. The divider works on the magnitudes |num| x 512
+and |den| and produces 10 quotient bits, two per stage, and the sign is
+applied afterwards.
+
+Time of arrival
+~~~~~~~~~~~~~~~
+
+The time of arrival is in units of 1/16 ns: 2,000 units a sample and 500 a
+quarter sample. With *C* the step's coarse count, *T* the turnaround and *G*
+the group delay (both unsigned 32-bit), the exact time is
+
+    S = 2000 C + 500 t* + 500 q / 1024 - T - G
+
+It is computed at 256 times its value, S256 = 256 (2000 C - T - G) +
+128000 t* + 125 q, in a 54-bit signed adder that holds its sign. S is
+rounded to the nearest integer, ties away from zero:
+
+    R = (S256 + 128) >>> 8   when S256 >= 0
+
+    R = (S256 + 127) >>> 8   when S256 < 0
+
+and the time of arrival is R modulo 2^32. The order matters: ties fall at
+q = -384, -128, 128 and 384, where the fractional term is an odd multiple of
+one half, and only the sign of the complete sum decides them.
+
+Result entry
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - time of arrival R modulo 2^32
+   * - 56:32
+     - peak magnitude M(t*)
+   * - 61:57
+     - peak time index t*
+   * - 62
+     - edge flag (peak at t* = 0 or 31, quotient forced to 0)
+   * - 63
+     - zero
+
+The entry of the step with result index *k* is written to result SRAM
+address *k*. Result indices count completed steps from 0 after arming.
+
+Pipeline
+--------
+
+Sample path
+~~~~~~~~~~~
+
+The modem inputs are registered at the port. A sample's capture word is
+written to the capture bank in the cycle after its acceptance. The replica
+word is written within four cycles of the acceptance, in order. In pass
+*j*, the correlator reads capture addresses 0 to 406 in cycles
+A + 2 + 407 *j* onwards, one a cycle, and forces the data of addresses 400
+to 406 to zero. The read data are registered at the macro, derotated in
+three stages and sent into the delay line at lane LANES - 1, the western
+end, from where each sample moves one lane east per cycle. The replica
+words are read seven cycles behind the samples, the phase is selected at
+the root of the broadcast spine, and the spine carries it to every lane
+through the same number of registers, so that every lane multiplies its
+tap with the same replica word in the same cycle.
+
+Peak-and-fraction pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline starts at the lane accumulators and ends at the result SRAM's
+data pins. With X the cycle of a pass's last accumulate, its stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Cycle
+     - Work
+   * - s1
+     - ``s1_`` in each lane
+     - X + 1
+     - partial products of the two squares
+   * - s2
+     - ``s2_`` in each lane
+     - X + 2
+     - final adds of the squares, truncation and sum
+   * - s3
+     - ``s3_`` in ``u_peak``
+     - X + 3
+     - transport, compare tree, running maximum and magnitude store
+   * - s4
+     - ``s4_``
+     - X + 4
+     - neighbour select, numerator, denominator and edge flag
+   * - s5 to s9
+     - ``s5_`` to ``s9_``
+     - X + 5 to X + 9
+     - divider, two quotient bits a stage
+   * - s10
+     - ``s10_`` in ``u_timestamp``
+     - X + 10
+     - quotient sign, scaled fraction and time index terms
+   * - s11
+     - result SRAM inputs
+     - X + 11
+     - complete sum, rounding and the write
+
+The accumulators are loaded with the first product of each pass, so they need
+no clear cycle, and they hold their value for seven cycles after the last
+accumulate. Stage s1 reads them directly, so no separate dump register is
+kept. The pair number travels with the last pass through every stage, and
+the timestamp reads that pair's context and releases that pair.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - u_capture
+     - rtt_capture
+     - sample port, step framing, coarse counter, capture writes, pair
+       state and contexts
+   * - u_replica
+     - rtt_replica
+     - GFSK replica, four phases in parallel, one word per accepted sample
+   * - u_derotator
+     - rtt_derotator
+     - phase accumulator, sine and cosine table, complex multiply
+   * - u_correlator
+     - rtt_correlator
+     - bank reads, delay line, broadcast spine, lanes
+   * - u_correlator.u_lane[k]
+     - rtt_lane
+     - complex multiply, two 25-bit accumulators, magnitude
+   * - u_peak
+     - rtt_peak
+     - magnitude store, peak search, fit and divider
+   * - u_timestamp
+     - rtt_timestamp
+     - time of arrival, rounding and the result write
+   * - u_sequencer
+     - rtt_sequencer
+     - arming, step count, pass control, done and interrupt
+   * - u_regs
+     - rtt_regs
+     - register file and result SRAM reads, in ``clk_core``
+   * - u_reg_port
+     - rtt_reg_port
+     - ``clk_reg`` side of the register port
+
+Kit cells sit behind wrappers: ``rtt_sram_512x32`` and ``rtt_sram_256x64``
+for the SRAMs, ``rtt_clock_gate`` for ``sg13g2_slgcp_1``, ``rtt_sync`` for
+two-flop synchronizers and ``rtt_reset_sync`` for reset synchronizers.
+LANES is a parameter of ``baarn_rtt`` in the range 6 to 12. At 8 lanes every
+lane keeps its lag and all lanes share one phase per pass, so the spine
+carries one selected phase. At other lane counts a pass can span two phases,
+and the spine carries both with a one-bit choice in each lane.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - u_capture_bank0, u_capture_bank1
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - capture words, one step each
+   * - u_replica_bank0, u_replica_bank1
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - replica words, one step each
+   * - u_result
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - one 64-bit entry per step
+
+Each bank is written while its pair fills and read while it is correlated,
+so one port suffices. The result SRAM is shared between the result write and
+register reads. The write always wins, and a read that meets it is performed
+in the next cycle. BIST inputs are tied off, ``A_DLY`` is tied to 1 and the
+bit masks to all ones. The slow-corner read access is about 6.45 ns, so every
+read data bus is registered by flops beside the macro.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Domain
+   * - clk_core
+     - 8.51 ns (func), 40 ns (shift)
+     - 0.25 / 0.05 ns
+     - everything except the register port front end
+   * - clk_reg
+     - 25 ns (func), 40 ns (shift)
+     - 0.75 / 0.05 ns
+     - ``u_reg_port`` only
+
+The clocks are asynchronous. The register port front end registers a request
+and passes it to ``clk_core`` by a four-phase level handshake. The request
+level crosses through a two-flop synchronizer, and the address, write data
+and write enable are held stable while it is high. The acknowledge level
+comes back the same way, qualifying the core's read-data hold register.
+
+Each domain has its own reset port, asserted asynchronously and released
+through a two-flop reset synchronizer of its domain. The core-in-reset flag
+in ``clk_reg`` is ``rst_core_n`` passed through a plain two-flop synchronizer,
+so that both its assertion and its release are synchronous to ``clk_reg``.
+``reg_ack`` and ``reg_rdata`` are driven from flops. What each reset does is
+given in :doc:`interface`.
+
+Modes and test
+--------------
+
+There are two modes, ``func`` and ``shift``. In shift both clocks run at 25
+MHz from the tester, and ``scan_en`` and ``scan_mode`` are 1. Full scan has 8
+chains of about equal length, stitched by placement. Clock gates are
+``sg13g2_slgcp_1`` with their test enable on ``scan_en``. In scan mode the
+reset synchronizers are bypassed by their reset ports. The ``clk_reg`` flops
+form the tail of one chain behind a lockup latch (``sg13g2_dllrq_1``), and no
+chain ends on a synchronizer's first stage. ``scan_out`` is driven low in the
+RTL and connected by stitching.
