@@ -170,17 +170,23 @@ result, and sample 399 waits for the correlator.
 
 A sample with ``mdm_first`` high while no step is being captured starts a
 step. Disarming the engine stops new steps only, and a step that has started
-is captured to the end. The framing cases are:
+is captured to the end unless a framing error abandons it. The framing cases
+are:
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - ``mdm_first`` on a sample while a step is being captured
+   * - ``mdm_first`` on a sample while a step is being captured, engine
+       armed
      - that step is abandoned and writes no result, this sample starts a new
        step in the same pair with the same result index, ``EVENTS.FRAME`` is
        set
+   * - ``mdm_first`` on a sample while a step is being captured, engine
+       disarmed
+     - that step is abandoned and writes no result, the sample is accepted
+       and discarded, ``EVENTS.FRAME`` is set
    * - sample without ``mdm_first`` while no step is being captured, ready high
      - the sample is accepted and discarded, ``EVENTS.FRAME`` is set
    * - 256 steps completed since arming
@@ -192,7 +198,8 @@ Timing of a step
 
 With A the cycle in which sample 399 of a step is accepted, and *P* =
 ceil(32 / LANES) passes, ``rtt_done`` is high in cycle A + 426 + 407 (*P* -
-1), and the result entry is written in that same cycle. The passes' last
+1), and the result entry is written in that same cycle. That is A + 2,461
+at the built 6 lanes. The passes' last
 accumulates are in cycles A + 415 + 407 *j*, so the latency from the last
 accumulate to the result write is 11 cycles. The LANES value of a build can
 be read from ``ID``.

@@ -54,13 +54,14 @@ in which sample 399 is accepted, the timing is:
 
 An accumulation "in cycle c" means that the accumulators take the new value
 at the clock edge that ends cycle c. The peak-to-timestamp latency is
-therefore 11 cycles in every step, against the limit of 20. At the planned 8
-lanes (*P* = 4) the result is written 1,647 cycles (14.02 us) after sample
-399 is accepted, against the step deadline of 24 us. At 6 lanes (*P* = 6) it
-is 2,461 cycles (20.9 us), and at 12 lanes (*P* = 3) 1,240 cycles (10.6 us).
+therefore 11 cycles in every step, against the limit of 20. The block is
+built with 6 lanes (*P* = 6), so the result is written 2,461 cycles
+(20.94 us) after sample 399 is accepted, against the step deadline of
+24 us. At 8 lanes (*P* = 4) it would be 1,647 cycles (14.02 us), and at 12
+lanes (*P* = 3) 1,240 cycles (10.6 us).
 
-The correlator takes about 1,630 cycles a step, so the engine sustains about
-28 MS/s in bursts. At 8 MS/s it idles for about 4,200 cycles a step.
+The correlator takes 2,442 cycles a step at 6 lanes, so the engine sustains
+about 19 MS/s in bursts. At 8 MS/s it idles for about 3,400 cycles a step.
 
 Time base
 ---------
@@ -382,10 +383,38 @@ Units
 Kit cells sit behind wrappers: ``rtt_sram_512x32`` and ``rtt_sram_256x64``
 for the SRAMs, ``rtt_clock_gate`` for ``sg13g2_slgcp_1``, ``rtt_sync`` for
 two-flop synchronizers and ``rtt_reset_sync`` for reset synchronizers.
-LANES is a parameter of ``baarn_rtt`` in the range 6 to 12. At 8 lanes every
-lane keeps its lag and all lanes share one phase per pass, so the spine
-carries one selected phase. At other lane counts a pass can span two phases,
-and the spine carries both with a one-bit choice in each lane.
+LANES is a parameter of ``baarn_rtt`` in the range 6 to 12, and the block is
+built with 6. At 8 lanes every lane would keep its lag and all lanes would
+share one phase per pass. At 6 lanes a lane's lag and phase change from pass
+to pass. Each lane therefore selects its tap from the eight stages of the
+delay line, and the spine carries the pass's two phases with a one-bit
+choice in each lane, all loaded before the pass starts.
+
+Sizing
+------
+
+LANES was set from the cell count of the first synthesis, to come nearest
+the planned 31,000 cells. The counts are logic cells as the sign-off size
+check counts them, buffers and ties aside, from the flow's synthesis script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Logic cells
+   * - 6
+     - 48,688
+   * - 7
+     - 55,485
+   * - 8
+     - 49,151
+   * - 12
+     - 81,284
+
+Every lane count gives more than the plan's estimate, and 6 lanes comes
+nearest. Below 8 lanes the tap selects and the second spine phase cost
+cells, which is why 6 lanes saves little against 8. The counts and their
+run are recorded in ``runs/``.
 
 Memories
 --------

@@ -1,7 +1,7 @@
 // Baarn-RTT round-trip timing engine
 
 module baarn_rtt #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic        clk_core,
   input  logic        clk_reg,

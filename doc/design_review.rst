@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later by reading the plan
+against the requirements. Each row gives the failing case, its severity, the
+fix that the specification now carries, and the test or run that covers it.
+A row whose test has not run yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In a burst at 8 lanes the next step fills its pair in 400 cycles and
+       then waits for the previous step's passes, so its result lands about
+       24.5 us after its last sample (38 us at 6 lanes).
+     - breaks function
+     - ``mdm_ready`` holds sample 399 until the correlator can start the
+       step, so every result lands 2,461 cycles after sample 399 at 6 lanes.
+     - bench run ``burst``, which prints ``deadline_ns``; not run yet
+   * - R2
+     - With one copy of the offset and coarse count, back-to-back steps
+       derotate and stamp step k with step k+1's values.
+     - breaks function
+     - A context register per bank pair, written with the first sample and
+       released with the pair after the result write.
+     - bench run ``workload``, a different offset and coarse count each
+       step; not run yet
+   * - R3
+     - Sample (1500, 1500) rotated by 1/8 turn gives 2,121, which wraps in
+       12 bits, and 13 bits would overflow the accumulators.
+     - breaks function
+     - Round and saturate the derotator output to -2,047 to 2,047.
+     - case ``fullscale45`` in bench run ``corners``; model self-test;
+       not run yet
+   * - R4
+     - A running maximum that replaces only on a larger magnitude keeps
+       t = 4 from pass 0 over an equal t = 1 from pass 1.
+     - breaks function
+     - Every compare takes the magnitude, then the smaller time index.
+     - case ``ties`` in bench run ``corners``; not run yet
+   * - R5
+     - The last accumulate and the result write are internal, so latency
+       cannot be told from the ports.
+     - blocks sign-off
+     - ``rtt_done`` pulses in the cycle of each write, and the specification
+       fixes correlation start and pass length, so the latency follows
+       from the cycle of sample 399.
+     - ``FIGURE latency_cycles`` in every bench run; not run yet
+   * - R6
+     - Rounding after the 32-bit wrap depends on a sign that 32 bits no
+       longer hold.
+     - breaks function
+     - Superseded by R15: the complete sum is formed in 54 bits, rounded
+       by its own sign and then reduced.
+     - case ``round_ties`` with the coarse count past 2^31 / 2000; not run
+       yet
+   * - R7
+     - Per-lane phase selects put 32 bits and their select on the
+       full-length spine.
+     - costs margin
+     - The phases are selected at the spine root, which carries 8 bits at 8
+       lanes and 16 at the built 6 lanes.
+     - placed-timing report of the spine in the first placement run record;
+       not run yet
+   * - R8
+     - A core reset 10 ns after the core raises the acknowledge could let
+       ``reg_ack`` appear 45 ns into the reset.
+     - breaks function
+     - A core-in-reset flag blocks acknowledges. Its assertion is now
+       synchronized too (R13), and the outcome of the short window is
+       specified.
+     - bench run ``resets_core``, a reset at every phase of a write and a
+       read; not run yet
+   * - R9
+     - A register port reset clears the held address while the core samples
+       it, so the core can write a partial address.
+     - breaks function
+     - Only the request level is reset. The held fields are not, and a new
+       request waits for the acknowledge synchronizer to read low twice.
+     - bench run ``resets_reg``; not run yet
+   * - R10
+     - Stand-alone scaling and SRAM write stages are 2.5 and 4.5 ns shorter
+       than a divider stage.
+     - blocks sign-off
+     - Scaling enters the timestamp adder, the rounded sum drives the SRAM
+       pins, and the squares are split as reduction and final add.
+     - stage-balance script on placed timing; not run yet
+   * - R11
+     - With 492,000 um2 of cells the 4:1 core at 53% is narrower than the
+       SRAM row with 40 um channels.
+     - costs margin
+     - Channels without pins are 15 um. Below about 505,000 um2 of cells
+       the result SRAM moves to the south-east corner, pins north.
+     - floorplan check script at the first floorplan; not run yet
+   * - R12
+     - The coarse counter had no time base. Counting accepted samples
+       stamps a step 1 ms after the previous one 950 us early.
+     - breaks function
+     - The counter counts ``mdm_tick``, one per modem sample period, and a
+       step takes the count of the cycle its first sample is first
+       offered.
+     - bench run ``workload`` with idle sample periods between steps, and
+       ``burst`` with back-pressured first samples; not run yet
+   * - R13
+     - The core-in-reset flag, set asynchronously in ``clk_reg``, can
+       drop ``reg_ack`` inside the requester's setup window.
+     - breaks function
+     - The flag is ``rst_core_n`` through a two-flop synchronizer, and
+       ``reg_ack`` and ``reg_rdata`` come from flops. An acknowledge in the
+       two-edge window belongs to an access performed before the reset.
+     - crossings check of sign-off, and bench run ``resets_core``; not run
+       yet
+   * - R14
+     - In back-to-back steps the result reaches the timestamp while the
+       next pair is correlated, so it takes that pair's coarse count and
+       address.
+     - breaks function
+     - The pair number travels with the last pass down the pipeline and
+       selects the context and the pair to release.
+     - bench run ``burst``, each result checked at its own entry with its
+       own coarse count; not run yet
+   * - R15
+     - Rounding the fractional term alone gives 999,937 for an exact
+       999,937.5, against ties away from zero.
+     - breaks function
+     - The complete sum is formed with its sign in 54 bits and rounded,
+       then reduced modulo 2^32. The model follows.
+     - case ``round_ties`` (q = -384, -128, 128, 384, both signs of the
+       sum) and the model self-test; not run yet
