@@ -363,6 +363,179 @@ def fullscale_case(rng):
     return Case("fullscale45", description, [step])
 
 
+def level_pair(direction, level):
+    """The bin pair nearest the given direction whose magnitude is exactly level."""
+    radius = math.sqrt(128 * level)
+    best = None
+    for i in range(-math.ceil(radius) - 1, math.ceil(radius) + 2):
+        rest = level - ((i * i) >> 7)
+        if rest < 0:
+            continue
+        for size in range(math.isqrt(128 * rest), math.isqrt(128 * rest + 127) + 1):
+            if (size * size) >> 7 != rest:
+                continue
+            for pair in ((i, size), (i, -size)):
+                distance = abs(complex(*pair) - radius * direction)
+                if best is None or distance < best[0]:
+                    best = (distance, pair)
+    if best is None:
+        raise RuntimeError(f"no bin pair has magnitude {level}")
+    return best[1]
+
+
+def placed_step(rng, peak, levels):
+    """A low-level waveform reshaped so that M(peak-1), M(peak) and M(peak+1) equal levels."""
+    top = math.sqrt(128 * levels[1])
+    for _ in range(40):
+        seq, seq_long = draw_sequence(rng, rng.randrange(2))
+        designer = Designer(seq, seq_long)
+        signal = Waveform(seq, seq_long).received(peak / 4 + rng.uniform(-0.25, 0.25), 1.0, rng.random(), 0)
+        correlation = [sum(a * b.conjugate() for a, b in zip(signal, v)) for v in designer.vectors]
+        scale = 512 * top / max(abs(v) for v in correlation)
+        signal = [scale * v + n for v, n in zip(signal, draw_noise(rng, 1.0))]
+        correlation = [sum(a * b.conjugate() for a, b in zip(signal, v)) for v in designer.vectors]
+
+        # Place the peak and its neighbours, and hold down every other point that comes near the peak.
+        pairs = {t: level_pair(correlation[t] / abs(correlation[t]), level)
+                 for t, level in zip((peak - 1, peak, peak + 1), levels)}
+        for t in range(model.POINTS):
+            if t not in pairs and abs(correlation[t]) > 0.97 * 512 * top:
+                direction = correlation[t] / abs(correlation[t])
+                pairs[t] = (round(0.95 * top * direction.real), round(0.95 * top * direction.imag))
+        points = sorted(pairs)
+        change = designer.shape([bin_centre(pairs[t]) - correlation[t] for t in points], points)
+        signal = [v + dv for v, dv in zip(signal, change)]
+        if max(abs(v) for v in signal) > 1950:
+            continue
+        offset = draw_offset(rng)
+        step = Step(Designer.samples(signal, 1.0, offset), seq, seq_long, offset, 0, 0, 0)
+        result = step.run()
+        if result["t"] == peak and tuple(result["magnitudes"][peak - 1:peak + 2]) == tuple(levels):
+            return step
+    raise RuntimeError(f"no step found with M({peak - 1}:{peak + 1}) = {levels}")
+
+
+def fit_of(before, centre, after):
+    num, den = before - after, before + after - 2 * centre
+    return num, den, model.divide(num, den)
+
+
+def bit_sensitive(before, centre, after):
+    """True when flipping bit 0 of either neighbour changes the quotient."""
+    q = fit_of(before, centre, after)[2]
+    for flipped in ((before ^ 1, centre, after), (before, centre, after ^ 1)):
+        if flipped[0] >= centre or flipped[2] > centre or fit_of(*flipped)[2] == q:
+            return False
+    return True
+
+
+def lowest_digit(q):
+    """Divider stage (0 is the first) that forms the lowest nonzero two-bit digit of |q|."""
+    value = abs(q)
+    return 4 - ((value & -value).bit_length() - 1) // 2
+
+
+def exact_in(stage):
+    def accept(levels):
+        num, den, q = fit_of(*levels)
+        return num != 0 and 512 * abs(num) % abs(den) == 0 and lowest_digit(q) == stage
+    return accept
+
+
+def remainder_below(sign):
+    def accept(levels):
+        num, den, q = fit_of(*levels)
+        return 512 * abs(num) % abs(den) == abs(den) - 1 and q * sign > 0
+    return accept
+
+
+def bits_of(before_bit, after_bit):
+    def accept(levels):
+        return (levels[0] % 2, levels[2] % 2) == (before_bit, after_bit) and bit_sensitive(*levels)
+    return accept
+
+
+def neighbour_levels(rng, centre, low, accept, equal_later=False):
+    """Magnitudes (before, centre, after) with neighbours from low up to the peak, chosen among those accepted."""
+    options = [(before, centre, after) for before in range(low, centre)
+               for after in range(low, centre + int(equal_later)) if accept((before, centre, after))]
+    return rng.choice(options)
+
+
+def weak_case(rng):
+    # Let bit 0 of each neighbour decide the quotient, at 0 in the first two steps and at 1 in the others.
+    plan = ((25, 0, 0), (27, 0, 0), (13, 1, 1), (18, 1, 0))
+    coarse, turnaround, group_delay = rng.randrange(2 ** 26), 1_100_000, 20_000
+    steps = []
+    for peak, before_bit, after_bit in plan:
+        accept = bits_of(before_bit, after_bit)
+        step = placed_step(rng, peak, neighbour_levels(rng, 50, 42, accept))
+        step.coarse, step.turnaround, step.group_delay = coarse, turnaround, group_delay
+        result = step.run()
+        assert result["t"] == peak and accept(result["magnitudes"][peak - 1:peak + 2])
+        steps.append(step)
+        coarse += rng.randrange(420, 900)
+    fits = ", ".join("/".join(str(m) for m in s.result["magnitudes"][s.result["t"] - 1:s.result["t"] + 2])
+                     for s in steps)
+    peaks = ", ".join(str(s.result["t"]) for s in steps)
+    description = f"M(t*)=50 at t*={peaks}, bit 0 of either neighbour changes q (M(t*-1)/M(t*)/M(t*+1) {fits})"
+    return Case("weak", description, steps)
+
+
+def divider_case(rng):
+    # End the division exactly in each of the five stages, then twice with the remainder one below |den|.
+    plan = [(5, exact_in(0)), (10, exact_in(1)), (15, exact_in(2)), (20, exact_in(3)), (28, exact_in(4)),
+            (3, remainder_below(1)), (22, remainder_below(-1))]
+    coarse, turnaround, group_delay = rng.randrange(2 ** 28), 2_400_000, 35_000
+    steps = []
+    for peak, accept in plan:
+        centre = rng.randrange(2600, 3000)
+        step = placed_step(rng, peak, neighbour_levels(rng, centre, int(0.85 * centre), accept, True))
+        step.coarse, step.turnaround, step.group_delay = coarse, turnaround, group_delay
+        result = step.run()
+        assert result["t"] == peak and accept(result["magnitudes"][peak - 1:peak + 2])
+        steps.append(step)
+        coarse += rng.randrange(420, 900)
+    fits = ", ".join(f"{s.result['num']}/{s.result['den']}" for s in steps)
+    description = (f"512 num / den exact with the last digit in each divider stage, "
+                   f"then with remainder |den|-1 (num/den {fits})")
+    return Case("divider", description, steps)
+
+
+def runner_up_case(rng):
+    # Keep the two largest magnitudes in pass 0 at every lane count, the winner at the higher lane.
+    plan = ((8, 0), (12, 4))
+    for first, second in plan:
+        for lanes in range(6, 13):
+            assert model.point_pass(model.point_of_time(first), lanes) == 0
+            assert model.point_pass(model.point_of_time(second), lanes) == 0
+    coarse, turnaround, group_delay = rng.randrange(2 ** 30), 150_000, 4_000
+    offset = 0x0C00
+    steps = []
+    for first, second in plan:
+        seq, seq_long = draw_sequence(rng, 1)
+        designer = Designer(seq, seq_long)
+        levels = [rng.uniform(0.88, 0.94) for _ in range(model.POINTS)]
+        levels[first], levels[second] = 1.0, 0.97
+        shape = designer.shape(levels)
+        largest = max(abs(v) for v in shape)
+        for bins in range(int(1900 / largest / 512), 0, -1):
+            step = Step(designer.samples(shape, 512 * bins + 256, offset), seq, seq_long, offset,
+                        coarse, turnaround, group_delay)
+            by_time = step.run()["magnitudes"]
+            order = sorted(range(model.POINTS), key=lambda t: (-by_time[t], t))
+            if order[:2] == [first, second] and by_time[second] > by_time[order[2]]:
+                break
+        else:
+            raise RuntimeError(f"no step found with t={first} ahead of t={second}")
+        steps.append(step)
+        coarse += rng.randrange(420, 900)
+    pairs = ", ".join(f"t={first} (point {model.point_of_time(first)}) ahead of t={second} "
+                      f"(point {model.point_of_time(second)})" for first, second in plan)
+    description = f"the two largest magnitudes both in pass 0: {pairs}"
+    return Case("runner_up", description, steps)
+
+
 def build_cases():
     rng = random.Random(SEED)
     yield realistic_case(rng, "workload", [1, 0, 1, 1, 0, 0, 1, 0],
@@ -375,6 +548,9 @@ def build_cases():
     yield ties_case(rng)
     yield round_ties_case(rng)
     yield fullscale_case(rng)
+    yield weak_case(rng)
+    yield divider_case(rng)
+    yield runner_up_case(rng)
 
 
 # Output
@@ -411,7 +587,13 @@ A few cases need correlation values that a plain waveform will not give.
 The ``ties`` step is the least-norm signal whose correlation is a flat floor
 with two equal peaks. The ``round_ties`` steps start from a waveform and
 receive the least-norm change that puts the peak and its neighbours into
-chosen bins, so that the quotient is exact. The ``edges`` steps arrive
+chosen bins, so that the quotient is exact. The ``weak`` and ``divider``
+steps are reshaped in the same way from weak waveforms, so that the peak and
+its neighbours take chosen magnitudes. In ``weak`` bit 0 of either neighbour
+changes the quotient, and in ``divider`` the division ends exactly in each
+divider stage or leaves a remainder of one less than the denominator. The
+``runner_up`` steps are least-norm signals like ``ties``, with the two
+largest magnitudes in the same pass. The ``edges`` steps arrive
 just before the first sample or past 8.5 samples, because nearer delays
 leave the peak one or two points inside the window. The ``flat`` case
 holds zero and constant samples, and ``fullscale45`` clips a strong
