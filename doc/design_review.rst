@@ -23,7 +23,7 @@ A row whose test has not run yet says so.
      - breaks function
      - ``mdm_ready`` holds sample 399 until the correlator can start the
        step, so every result lands 2,461 cycles after sample 399 at 6 lanes.
-     - bench run ``burst``, which prints ``deadline_ns``; not run yet
+     - bench run ``burst``, which prints ``deadline_ns`` 20,943; passes
    * - R2
      - With one copy of the offset and coarse count, back-to-back steps
        derotate and stamp step k with step k+1's values.
@@ -31,20 +31,20 @@ A row whose test has not run yet says so.
      - A context register per bank pair, written with the first sample and
        released with the pair after the result write.
      - bench run ``workload``, a different offset and coarse count each
-       step; not run yet
+       step; passes
    * - R3
      - Sample (1500, 1500) rotated by 1/8 turn gives 2,121, which wraps in
        12 bits, and 13 bits would overflow the accumulators.
      - breaks function
      - Round and saturate the derotator output to -2,047 to 2,047.
-     - case ``fullscale45`` in bench run ``corners``; model self-test;
-       not run yet
+     - case ``fullscale45`` in bench run ``corners`` and the model
+       self-test; both pass
    * - R4
      - A running maximum that replaces only on a larger magnitude keeps
        t = 4 from pass 0 over an equal t = 1 from pass 1.
      - breaks function
      - Every compare takes the magnitude, then the smaller time index.
-     - case ``ties`` in bench run ``corners``; not run yet
+     - cases ``ties`` and ``runner_up`` in bench run ``corners``; pass
    * - R5
      - The last accumulate and the result write are internal, so latency
        cannot be told from the ports.
@@ -52,15 +52,16 @@ A row whose test has not run yet says so.
      - ``rtt_done`` pulses in the cycle of each write, and the specification
        fixes correlation start and pass length, so the latency follows
        from the cycle of sample 399.
-     - ``FIGURE latency_cycles`` in every bench run; not run yet
+     - ``FIGURE latency_cycles`` in every bench run, 11 in every step;
+       passes
    * - R6
      - Rounding after the 32-bit wrap depends on a sign that 32 bits no
        longer hold.
      - breaks function
      - Superseded by R15: the complete sum is formed in 54 bits, rounded
        by its own sign and then reduced.
-     - case ``round_ties`` with the coarse count past 2^31 / 2000; not run
-       yet
+     - case ``round_ties`` with the coarse count past 2^31 / 2000;
+       passes
    * - R7
      - Per-lane phase selects put 32 bits and their select on the
        full-length spine.
@@ -76,15 +77,15 @@ A row whose test has not run yet says so.
      - A core-in-reset flag blocks acknowledges. Its assertion is now
        synchronized too (R13), and the outcome of the short window is
        specified.
-     - bench run ``resets_core``, a reset at every phase of a write and a
-       read; not run yet
+     - bench run ``resets_core``, a reset at several phases of a write
+       and a read; passes
    * - R9
      - A register port reset clears the held address while the core samples
        it, so the core can write a partial address.
      - breaks function
      - Only the request level is reset. The held fields are not, and a new
        request waits for the acknowledge synchronizer to read low twice.
-     - bench run ``resets_reg``; not run yet
+     - bench run ``resets_reg``; passes
    * - R10
      - Stand-alone scaling and SRAM write stages are 2.5 and 4.5 ns shorter
        than a divider stage.
@@ -107,7 +108,7 @@ A row whose test has not run yet says so.
        step takes the count of the cycle its first sample is first
        offered.
      - bench run ``workload`` with idle sample periods between steps, and
-       ``burst`` with back-pressured first samples; not run yet
+       ``burst`` with back-pressured first samples; both pass
    * - R13
      - The core-in-reset flag, set asynchronously in ``clk_reg``, can
        drop ``reg_ack`` inside the requester's setup window.
@@ -115,8 +116,8 @@ A row whose test has not run yet says so.
      - The flag is ``rst_core_n`` through a two-flop synchronizer, and
        ``reg_ack`` and ``reg_rdata`` come from flops. An acknowledge in the
        two-edge window belongs to an access performed before the reset.
-     - crossings check of sign-off, and bench run ``resets_core``; not run
-       yet
+     - bench run ``resets_core`` passes; the crossings check of sign-off
+       needs the final netlist and has not run yet
    * - R14
      - In back-to-back steps the result reaches the timestamp while the
        next pair is correlated, so it takes that pair's coarse count and
@@ -125,7 +126,7 @@ A row whose test has not run yet says so.
      - The pair number travels with the last pass down the pipeline and
        selects the context and the pair to release.
      - bench run ``burst``, each result checked at its own entry with its
-       own coarse count; not run yet
+       own coarse count; passes
    * - R15
      - Rounding the fractional term alone gives 999,937 for an exact
        999,937.5, against ties away from zero.
@@ -133,4 +134,16 @@ A row whose test has not run yet says so.
      - The complete sum is formed with its sign in 54 bits and rounded,
        then reduced modulo 2^32. The model follows.
      - case ``round_ties`` (q = -384, -128, 128, 384, both signs of the
-       sum) and the model self-test; not run yet
+       sum), replayed with a time base just below zero, and the model
+       self-test; pass
+   * - R16
+     - The 4-bit replica table's magnitude varies from 6.4 to 7.6 with
+       phase, and the GFSK replica at phase 2 has about 4.5% more energy
+       than the others. The correlation peak is broad, so in 150 random
+       steps of the model every peak fell on t = 2 mod 4, and the fitted
+       time was off by up to 2.1 quarter samples (RMS 1.1, about 34 ns).
+     - costs accuracy
+     - Open. A table chosen for equal magnitude halved the error in the
+       model (RMS 0.58, largest 1.26) but did not remove the bias. The
+       table and the fit need a study of their own before a change.
+     - model experiment only; no test holds the accuracy yet
