@@ -1,0 +1,48 @@
+# Kit views, corners and parasitics
+
+set platform $::env(PLATFORM_DIR)
+set sram $::env(SRAM_DIR)
+set out $::env(FLOW_OUT)
+set macro_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+# Take the memories from the kit, whose 256x64 Liberty has the right output
+# capacitance limit (the platform copy gives 6.4e-14 pF and stops repair)
+proc macro_view {master kind corner} {
+    set path [expr {$kind eq "lef" ? "$::sram/lef/$master.lef" : "$::sram/lib/${master}_$corner.lib"}]
+    if {![file exists $path]} { error "setup: no $kind view of $master at $corner" }
+    return $path
+}
+
+# Read Liberty at the slow and fast corners
+define_corners slow fast
+foreach {corner cells macros} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
+    foreach master $macro_masters {
+        read_liberty -corner $corner [macro_view $master lib $macros]
+    }
+}
+
+# Read the physical views unless a database brings them
+proc read_physical {} {
+    read_lef $::platform/lef/sg13g2_tech.lef
+    read_lef $::platform/lef/sg13g2_stdcell.lef
+    foreach master $::macro_masters {
+        read_lef [macro_view $master lef ""]
+    }
+}
+
+# Read the flow's constraints and stop on any warning
+proc read_constraints {} {
+    set sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "sdc/flow.sdc"}]
+    tee -variable sdc_log [list read_sdc $sdc]
+    if {[regexp -line {^\[?(WARNING|ERROR).*$} $sdc_log problem]} {
+        error "setup: $sdc does not read cleanly: $problem"
+    }
+    source $::platform/setRC.tcl
+}
+
+# Save the stage database
+proc save_stage {name} {
+    write_db $::out/$name.odb
+    puts "$name: wrote $::out/$name.odb"
+}

@@ -1,0 +1,4 @@
+# Functional mode
+
+set sdc_mode func
+source sdc/baarn_rtt.sdc
