@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that decided something. Setup slack is the worst func-mode
+path at the slow corner (1.08 V, 125 C, 5% OCV), hold the worst at the fast
+corner, both from the flow's own reports unless the row says sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 001
+     - 1e13e4d
+     - synthesis at 6, 7, 8 and 12 lanes
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`001-sizing`
+   * - 002
+     - aab93f6
+     - placement, 6 lanes
+     - -0.421
+     - -6.216
+     - -0.162
+     - not routed
+     - not routed
+     - 738,107
+     - :doc:`002-first-placement`
