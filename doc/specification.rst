@@ -403,18 +403,17 @@ check counts them, buffers and ties aside, from the flow's synthesis script.
    * - LANES
      - Logic cells
    * - 6
-     - 48,688
+     - 48,260
    * - 7
-     - 55,485
+     - 54,579
    * - 8
-     - 49,151
+     - 59,577
    * - 12
-     - 81,284
+     - 80,679
 
 Every lane count gives more than the plan's estimate, and 6 lanes comes
-nearest. Below 8 lanes the tap selects and the second spine phase cost
-cells, which is why 6 lanes saves little against 8. The counts and their
-run are recorded in ``runs/``.
+nearest. Below 8 lanes the tap selects and the second spine phase make each
+lane larger. The counts and their run are recorded in ``runs/``.
 
 Memories
 --------

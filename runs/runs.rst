@@ -19,7 +19,7 @@ corner, both from the flow's own reports unless the row says sign-off.
      - Cell area (um2)
      - Record
    * - 001
-     - 1e13e4d
+     - bc9f74d
      - synthesis at 6, 7, 8 and 12 lanes
      -
      -
