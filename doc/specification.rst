@@ -285,9 +285,12 @@ word is written within four cycles of the acceptance, in order. In pass
 A + 2 + 407 *j* onwards, one a cycle, and forces the data of addresses 400
 to 406 to zero. The read data are registered at the macro, derotated in
 three stages and sent into the delay line at lane LANES - 1, the western
-end, from where each sample moves one lane east per cycle. The replica
-words are read seven cycles behind the samples, the phase is selected at
-the root of the broadcast spine, and the spine carries it to every lane
+end, from where each sample moves one lane east per cycle. Below 8 lanes the
+derotator's output register is also the first stage of the delay line, and
+each lane registers the tap that it selects, so the products are formed in
+the same cycles as at 8 lanes. The replica words are read seven cycles
+behind the samples, the phase is selected at the root of the broadcast
+spine, and the spine carries it to every lane
 through the same number of registers, so that every lane multiplies its
 tap with the same replica word in the same cycle.
 
@@ -307,19 +310,20 @@ data pins. With X the cycle of a pass's last accumulate, its stages are:
    * - s1
      - ``s1_`` in each lane
      - X + 1
-     - partial products of the two squares
+     - partial products of the two squares, the cross term in two halves
    * - s2
      - ``s2_`` in each lane
      - X + 2
-     - final adds of the squares, truncation and sum
+     - adds of the partial products, truncation and sum
    * - s3
      - ``s3_`` in ``u_peak``
      - X + 3
-     - transport, compare tree, running maximum and magnitude store
+     - transport, compare tree, running maximum with a one-hot copy of its
+       time index, and magnitude store
    * - s4
      - ``s4_``
      - X + 4
-     - neighbour select, numerator, denominator and edge flag
+     - neighbour select by the one-hot, numerator, denominator and edge flag
    * - s5 to s9
      - ``s5_`` to ``s9_``
      - X + 5 to X + 9
@@ -387,8 +391,8 @@ LANES is a parameter of ``baarn_rtt`` in the range 6 to 12, and the block is
 built with 6. At 8 lanes every lane would keep its lag and all lanes would
 share one phase per pass. At 6 lanes a lane's lag and phase change from pass
 to pass. Each lane therefore selects its tap from the eight stages of the
-delay line, and the spine carries the pass's two phases with a one-bit
-choice in each lane, all loaded before the pass starts.
+delay line and registers it, and the spine carries the pass's two phases
+with a one-bit choice in each lane, all loaded before the pass starts.
 
 Sizing
 ------

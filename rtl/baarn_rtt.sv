@@ -106,10 +106,10 @@ module baarn_rtt #(
   logic [63:0] res_rdata;
 
   logic        res_we;
-  logic [7:0]  res_addr;
+  logic [7:0]  write_address;
   logic [63:0] res_wdata;
   logic        done;
-  logic        done_pair;
+  logic        write_pair;
 
   rtt_regs #(
     .LANES (LANES)
@@ -184,7 +184,7 @@ module baarn_rtt #(
     .frame         (frame),
     .free          (free),
     .done          (done),
-    .done_pair     (done_pair),
+    .done_pair     (write_pair),
     .cap_we        (cap_we),
     .cap_pair      (cap_pair),
     .cap_addr      (cap_addr),
@@ -264,7 +264,7 @@ module baarn_rtt #(
   logic signed [11:0]   derot_out_i;
   logic signed [11:0]   derot_out_q;
   logic                 mag_valid;
-  logic [LANES*25-1:0]  mag;
+  logic [LANES*25-1:0]  s2_mag;
   logic [3:0]           mag_pass;
   logic                 mag_last;
   logic                 mag_pair;
@@ -296,7 +296,7 @@ module baarn_rtt #(
     .derot_out_i    (derot_out_i),
     .derot_out_q    (derot_out_q),
     .mag_valid      (mag_valid),
-    .mag            (mag),
+    .mag            (s2_mag),
     .mag_pass       (mag_pass),
     .mag_last       (mag_last),
     .mag_pair       (mag_pair)
@@ -315,12 +315,12 @@ module baarn_rtt #(
   );
 
   // Peak, fit and time of arrival
-  logic               pk_valid;
-  logic [4:0]         pk_t;
-  logic [24:0]        pk_mag;
-  logic               pk_edge;
-  logic signed [10:0] pk_q;
-  logic               pk_pair;
+  logic               s9_valid;
+  logic [4:0]         s3_t;
+  logic [24:0]        s3_mag;
+  logic               s4_edge;
+  logic signed [10:0] s9_q;
+  logic               s3_pair;
 
   rtt_peak #(
     .LANES (LANES)
@@ -328,36 +328,36 @@ module baarn_rtt #(
     .clk       (clk_core),
     .rst_n     (rst_n),
     .mag_valid (mag_valid),
-    .mag       (mag),
+    .mag       (s2_mag),
     .mag_pass  (mag_pass),
     .mag_last  (mag_last),
     .mag_pair  (mag_pair),
-    .pk_valid  (pk_valid),
-    .pk_t      (pk_t),
-    .pk_mag    (pk_mag),
-    .pk_edge   (pk_edge),
-    .pk_q      (pk_q),
-    .pk_pair   (pk_pair)
+    .pk_valid  (s9_valid),
+    .pk_t      (s3_t),
+    .pk_mag    (s3_mag),
+    .pk_edge   (s4_edge),
+    .pk_q      (s9_q),
+    .pk_pair   (s3_pair)
   );
 
   rtt_timestamp u_timestamp (
     .clk        (clk_core),
     .rst_n      (rst_n),
-    .pk_valid   (pk_valid),
-    .pk_t       (pk_t),
-    .pk_mag     (pk_mag),
-    .pk_edge    (pk_edge),
-    .pk_q       (pk_q),
-    .pk_pair    (pk_pair),
+    .pk_valid   (s9_valid),
+    .pk_t       (s3_t),
+    .pk_mag     (s3_mag),
+    .pk_edge    (s4_edge),
+    .pk_q       (s9_q),
+    .pk_pair    (s3_pair),
     .ctx_base0  (ctx_base0),
     .ctx_base1  (ctx_base1),
     .ctx_index0 (ctx_index0),
     .ctx_index1 (ctx_index1),
     .res_we     (res_we),
-    .res_addr   (res_addr),
+    .res_addr   (write_address),
     .res_wdata  (res_wdata),
     .done       (done),
-    .done_pair  (done_pair)
+    .done_pair  (write_pair)
   );
 
   assign rtt_done = done;
@@ -414,7 +414,7 @@ module baarn_rtt #(
     .clk    (clk_core),
     .enable (res_we | res_ren),
     .write  (res_we),
-    .addr   (res_we ? res_addr : res_raddr),
+    .addr   (res_we ? write_address : res_raddr),
     .wdata  (res_wdata),
     .rdata  (res_rdata)
   );

@@ -38,6 +38,7 @@ module rtt_correlator #(
   localparam int PHASES     = (LANES == 8) ? 1 : 2;
   localparam int SPINE_BITS = PHASES * 8;
   localparam int EAST_LANES = LANES / 2;
+  localparam int LINE_DELAY = (LANES == 8) ? 3 : 2;
 
   logic [PASS_BITS-1:0]  pass;
   logic                  seq_long;
@@ -50,7 +51,7 @@ module rtt_correlator #(
   logic [1:0]            fetch_take;
   logic                  fetch_valid;
   logic                  fetch_first;
-  logic [2:0]            line_shift;
+  logic [LINE_DELAY-1:0] line_shift;
   logic [7:0][11:0]      line_i;
   logic [7:0][11:0]      line_q;
 
@@ -145,18 +146,31 @@ module rtt_correlator #(
   // Shift the derotated samples east along the delay line
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_shift <= 3'b000;
+      line_shift <= '0;
     end else begin
-      line_shift <= {line_shift[1:0], derot_valid};
+      line_shift <= {line_shift[LINE_DELAY-2:0], derot_valid};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (line_shift[2]) begin
-      line_i[7] <= derot_out_i;
-      line_q[7] <= derot_out_q;
-      line_i[6:0] <= line_i[7:1];
-      line_q[6:0] <= line_q[7:1];
+  if (LANES == 8) begin : g_line_entry
+    always_ff @(posedge clk) begin
+      if (line_shift[LINE_DELAY-1]) begin
+        line_i[7] <= derot_out_i;
+        line_q[7] <= derot_out_q;
+        line_i[6:0] <= line_i[7:1];
+        line_q[6:0] <= line_q[7:1];
+      end
+    end
+  end else begin : g_line_early
+    // Enter the line at the derotator's output register, a cycle early, because each lane registers its selected tap
+    assign line_i[7] = derot_out_i;
+    assign line_q[7] = derot_out_q;
+
+    always_ff @(posedge clk) begin
+      if (line_shift[LINE_DELAY-1]) begin
+        line_i[6:0] <= line_i[7:1];
+        line_q[6:0] <= line_q[7:1];
+      end
     end
   end
 

@@ -25,8 +25,9 @@ module rtt_lane #(
     return product;
   endfunction
 
-  function automatic logic signed [15:0] square_cross(input logic signed [7:0] high, input logic [7:0] low);
-    logic signed [15:0] product;
+  // The cross term is formed in two halves of the low byte, and s2 adds them
+  function automatic logic signed [11:0] square_cross(input logic signed [7:0] high, input logic [3:0] low);
+    logic signed [11:0] product;
     product = high * $signed({1'b0, low});
     return product;
   endfunction
@@ -54,10 +55,12 @@ module rtt_lane #(
 
   logic               s1_valid;
   logic [14:0]        s1_high_re;
-  logic signed [15:0] s1_cross_re;
+  logic signed [11:0] s1_cross_upper_re;
+  logic signed [11:0] s1_cross_lower_re;
   logic [8:0]         s1_low_re;
   logic [14:0]        s1_high_im;
-  logic signed [15:0] s1_cross_im;
+  logic signed [11:0] s1_cross_upper_im;
+  logic signed [11:0] s1_cross_lower_im;
   logic [8:0]         s1_low_im;
   logic [24:0]        s2_mag;
 
@@ -89,9 +92,14 @@ module rtt_lane #(
       end
     end
 
-    assign tap_i = line_i[lag*12 +: 12];
-    assign tap_q = line_q[lag*12 +: 12];
-    assign word  = choice ? replica[15:8] : replica[7:0];
+    // Register the selected tap beside the multiplier, alongside the replica word
+    // The correlator sends the line a cycle early to make up for this register.
+    always_ff @(posedge lane_clk) begin
+      tap_i <= line_i[lag*12 +: 12];
+      tap_q <= line_q[lag*12 +: 12];
+    end
+
+    assign word = choice ? replica[15:8] : replica[7:0];
   end
 
   // Run the lane clock from the first word to the magnitude
@@ -160,12 +168,14 @@ module rtt_lane #(
 
   always_ff @(posedge lane_clk) begin
     if (acc_done) begin
-      s1_high_re  <= square_high(acc_re[24:17]);
-      s1_cross_re <= square_cross(acc_re[24:17], acc_re[16:9]);
-      s1_low_re   <= square_low(acc_re[16:9]);
-      s1_high_im  <= square_high(acc_im[24:17]);
-      s1_cross_im <= square_cross(acc_im[24:17], acc_im[16:9]);
-      s1_low_im   <= square_low(acc_im[16:9]);
+      s1_high_re        <= square_high(acc_re[24:17]);
+      s1_cross_upper_re <= square_cross(acc_re[24:17], acc_re[16:13]);
+      s1_cross_lower_re <= square_cross(acc_re[24:17], acc_re[12:9]);
+      s1_low_re         <= square_low(acc_re[16:9]);
+      s1_high_im        <= square_high(acc_im[24:17]);
+      s1_cross_upper_im <= square_cross(acc_im[24:17], acc_im[16:13]);
+      s1_cross_lower_im <= square_cross(acc_im[24:17], acc_im[12:9]);
+      s1_low_im         <= square_low(acc_im[16:9]);
     end
   end
 
@@ -173,7 +183,8 @@ module rtt_lane #(
   always_ff @(posedge lane_clk) begin
     if (s1_valid) begin
       s2_mag <= 25'({s1_high_re, 9'd0}) + 25'({s1_high_im, 9'd0})
-              + 25'($signed({s1_cross_re, 2'd0})) + 25'($signed({s1_cross_im, 2'd0}))
+              + 25'($signed({s1_cross_upper_re, 6'd0})) + 25'($signed({s1_cross_lower_re, 2'd0}))
+              + 25'($signed({s1_cross_upper_im, 6'd0})) + 25'($signed({s1_cross_lower_im, 2'd0}))
               + 25'(s1_low_re) + 25'(s1_low_im);
     end
   end

@@ -63,13 +63,16 @@ module rtt_peak #(
   logic [CANDIDATES-1:0][29:0] key;
   logic [CANDIDATES-1:0]       entered;
   logic [CANDIDATES-1:0]       win;
+  logic [LANES-1:0][31:0]      lane_onehot;
   logic [29:0]                 best;
+  logic [31:0]                 best_onehot;
 
   logic                        s3_valid;
   logic                        s3_pair;
   logic [24:0]                 s3_mag;
   logic [4:0]                  s3_t;
-  logic [31:0][24:0]           s3_store;
+  logic [31:0]                 s3_onehot;
+  logic [31:0][24:0]           magnitude_store;
 
   logic [24:0]                 earlier;
   logic [24:0]                 later;
@@ -99,7 +102,7 @@ module rtt_peak #(
   logic [27:0]                 s7_partial;
   logic [27:0]                 s8_partial;
   logic [27:0]                 s9_partial;
-  logic [9:0]                  quotient;
+  logic [1:0]                  last_digit;
 
   // Rank every lane and the running maximum by magnitude, then by the smaller time index
   always_comb begin
@@ -124,10 +127,21 @@ module rtt_peak #(
     end
   end
 
+  // Carry the winner's time index as a one-hot as well, for the neighbour select
   always_comb begin
-    best = 30'd0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_onehot[l] = 32'd1 << point_time(mag_pass, l);
+    end
+  end
+
+  always_comb begin
+    best        = 30'd0;
+    best_onehot = {32{win[LANES]}} & s3_onehot;
     for (int a = 0; a < CANDIDATES; a++) begin
       best = best | ({30{win[a]}} & key[a]);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      best_onehot = best_onehot | ({32{win[l]}} & lane_onehot[l]);
     end
   end
 
@@ -146,12 +160,13 @@ module rtt_peak #(
 
   always_ff @(posedge clk) begin
     if (mag_valid) begin
-      s3_mag <= best[29:5];
-      s3_t   <= ~best[4:0];
+      s3_mag    <= best[29:5];
+      s3_t      <= ~best[4:0];
+      s3_onehot <= best_onehot;
     end
     for (int t = 0; t < 32; t++) begin
       if (mag_valid && mag_pass == 4'(store_pass(t))) begin
-        s3_store[t] <= mag[store_lane(t)*25 +: 25];
+        magnitude_store[t] <= mag[store_lane(t)*25 +: 25];
       end
     end
   end
@@ -163,9 +178,18 @@ module rtt_peak #(
     end
   end
 
-  // Select the neighbours and form the numerator and denominator
-  assign earlier = s3_store[s3_t - 5'd1];
-  assign later  = s3_store[s3_t + 5'd1];
+  // Select the neighbours with the one-hot, and form the numerator and denominator
+  // A peak at an edge selects zero for its missing neighbour, and its quotient is forced to zero later.
+  always_comb begin
+    earlier = 25'd0;
+    later   = 25'd0;
+    for (int t = 1; t < 32; t++) begin
+      earlier = earlier | ({25{s3_onehot[t]}} & magnitude_store[t-1]);
+    end
+    for (int t = 0; t < 31; t++) begin
+      later = later | ({25{s3_onehot[t]}} & magnitude_store[t+1]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -177,7 +201,7 @@ module rtt_peak #(
 
   always_ff @(posedge clk) begin
     if (s3_valid) begin
-      s4_edge     <= s3_t == 5'd0 || s3_t == 5'd31;
+      s4_edge     <= s3_onehot[0] | s3_onehot[31];
       s4_negative <= earlier > later;
       s4_num      <= earlier > later ? earlier - later : later - earlier;
       s4_den      <= {s3_mag, 1'b0} - 26'(earlier) - 26'(later);
@@ -197,7 +221,7 @@ module rtt_peak #(
   assign s7_partial = {s6_rem, 2'd0};
   assign s8_partial = {s7_rem, 2'd0};
   assign s9_partial = {s8_rem, 2'd0};
-  assign quotient   = {s8_quot, divide_digit(s9_partial, s4_den, s5_den3)};
+  assign last_digit = divide_digit(s9_partial, s4_den, s5_den3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -237,9 +261,9 @@ module rtt_peak #(
       if (s4_edge) begin
         s9_q <= 11'sd0;
       end else if (s4_negative) begin
-        s9_q <= -$signed({1'b0, quotient});
+        s9_q <= -$signed({1'b0, s8_quot, last_digit});
       end else begin
-        s9_q <= $signed({1'b0, quotient});
+        s9_q <= $signed({1'b0, s8_quot, last_digit});
       end
     end
   end
