@@ -41,6 +41,22 @@ proc first_stage {inst} {
     return 0
 }
 
+# A chain may end on a flop that reset clears, so scan_out is known after reset
+proc good_tail {inst} {
+    if {[first_stage $inst]} { return 0 }
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL"} { return 0 }
+    set source [net_source [$reset getNet]]
+    if {$source eq "" || [[ord::get_db_block] findBTerm $source] ne "NULL"} { return 1 }
+    return [expr {![string match sg13g2_tie* [[$source getMaster] getName]]}]
+}
+
+# Move the last member that can end a chain to the end
+proc end_well {members} {
+    for {set k [expr {[llength $members] - 1}]} {$k > 0 && ![good_tail [lindex $members $k]]} {incr k -1} {}
+    return [concat [lreplace $members $k $k] [list [lindex $members $k]]]
+}
+
 proc port_net {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL"} { error "scan_chains: no port $name" }
@@ -102,20 +118,41 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [serpentine [lmap item [lrange $core_by_x $start [expr {$end - 1}]] { lindex $item 0 }]]
     set start $end
 
-    # Keep a first synchronizer stage away from the end of the chain
-    if {$chain < $chain_count - 1} {
-        for {set k [expr {[llength $members] - 1}]} {$k > 0 && [first_stage [lindex $members $k]]} {incr k -1} {}
-        set members [concat [lreplace $members $k $k] [list [lindex $members $k]]]
+    # End the chain on a reset flop that is no first synchronizer stage
+    if {$chain < $chain_count - 1 || ![llength $reg_flops]} {
+        set members [end_well $members]
     }
     set chains($chain) $members
+}
+
+# Borrow a reset flop from the nearest other chain where a chain has none of its own
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {$chain == $chain_count - 1 && [llength $reg_flops]} { continue }
+    if {[good_tail [lindex $chains($chain) end]]} { continue }
+    lassign [[lindex $chains($chain) end] getLocation] x y
+    set best ""
+    foreach other [array names chains] {
+        if {$other == $chain} { continue }
+        set members $chains($other)
+        for {set k 0} {$k < [llength $members] - 1} {incr k} {
+            set inst [lindex $members $k]
+            if {![good_tail $inst]} { continue }
+            lassign [$inst getLocation] ox oy
+            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $other $k] }
+        }
+    }
+    if {$best eq ""} { error "scan_chains: no reset flop can end chain $chain" }
+    lassign $best distance other k
+    lappend chains($chain) [lindex $chains($other) $k]
+    set chains($other) [lreplace $chains($other) $k $k]
+    puts "scan_chains: chain $chain ends on a reset flop from chain $other, [expr {$distance / 1000}] um away"
 }
 
 # Put the clk_reg flops behind a lockup latch at the tail of the last chain
 set last [expr {$chain_count - 1}]
 if {[llength $reg_flops]} {
-    set tail [serpentine $reg_flops]
-    for {set k [expr {[llength $tail] - 1}]} {$k > 0 && [first_stage [lindex $tail $k]]} {incr k -1} {}
-    set tail [concat [lreplace $tail $k $k] [list [lindex $tail $k]]]
+    set tail [end_well [serpentine $reg_flops]]
     set launch [lindex $chains($last) end]
     set latch [new_cell sg13g2_dllrq_1 scan_lockup_$last $launch]
     set tie [new_cell sg13g2_tiehi scan_lockup_tie_$last $launch]
