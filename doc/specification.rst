@@ -284,15 +284,16 @@ word is written within four cycles of the acceptance, in order. In pass
 *j*, the correlator reads capture addresses 0 to 406 in cycles
 A + 2 + 407 *j* onwards, one a cycle, and forces the data of addresses 400
 to 406 to zero. The read data are registered at the macro, derotated in
-three stages and sent into the delay line at lane LANES - 1, the western
-end, from where each sample moves one lane east per cycle. Below 8 lanes the
-derotator's output register is also the first stage of the delay line, and
-each lane registers the tap that it selects, so the products are formed in
-the same cycles as at 8 lanes. The replica words are read seven cycles
-behind the samples, the phase is selected at the root of the broadcast
-spine, and the spine carries it to every lane
-through the same number of registers, so that every lane multiplies its
-tap with the same replica word in the same cycle.
+three stages and shifted along an eight-stage delay line, one stage a
+cycle, so that stage *L* holds the sample of lag *L*. At 8 lanes each stage
+would sit in the lane of its lag. At the built 6 lanes the derotator's
+output register is also the first stage of the delay line, and each lane
+registers the tap that it selects, so the products are formed in the same
+cycles as at 8 lanes. The replica words are read seven cycles behind the
+samples, the phases are selected at the root of the broadcast spine, and
+the spine carries them to every lane through the same number of registers,
+so that every lane multiplies its tap with the same replica word in the
+same cycle.
 
 Peak-and-fraction pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -476,6 +477,60 @@ in ``clk_reg`` is ``rst_core_n`` passed through a plain two-flop synchronizer,
 so that both its assertion and its release are synchronous to ``clk_reg``.
 ``reg_ack`` and ``reg_rdata`` are driven from flops. What each reset does is
 given in :doc:`interface`.
+
+Floorplan
+---------
+
+The die is long and narrow, 4:1 east-west, between the modem to the north
+and the application subsystem to the south. The flow sizes it from the
+synthesized cell area after scan plus the 412,060 um2 of SRAMs at 53%
+utilization. The RTL of commit 8bb1582 gives a die of 2,946.16 by 736.54 um
+(2,169,965 um2) and a core of 2,922.72 by 710.64 um.
+
+All five SRAMs stand in one row flush with the north core edge, in R0, so
+their pins face south into the logic: capture banks 0 and 1 at the west,
+replica banks 0 and 1 across the middle and the result SRAM at the east.
+The row needs 2,561 um with two 40 um channels in the western half, which
+carry the modem pins, and 15 um channels elsewhere. Cell rows are cut under
+the SRAMs and in the channels. If a later synthesis gave a core narrower
+than the row, the floorplan script would move the result SRAM to the
+south-east corner, mirrored so that its pins face north.
+
+The logic fills the band below the row. The capture writes and the
+derotator belong under the capture banks, the replica generator and the
+spine root under the replica banks, and the peak unit, timestamp and
+registers under the replica and result SRAMs. At 6 lanes every lane takes
+every tap, so the lanes are left to placement rather than held in lag
+order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - mdm_*
+     - north, in the two western channels
+   * - clk_core
+     - south, at the middle
+   * - reg_*, clk_reg, rst_reg_n
+     - south, at the east end
+   * - rtt_done, rtt_irq, rst_core_n, scan_*
+     - south
+
+The power grid has Metal1 rails under TopMetal1 vertical straps 4 um wide at
+a 75.6 um pitch, which are the block's supply pins. Metal5 straps 2 um wide
+at an 8 um pitch cross the SRAMs' Metal4 supply pins. Signals route on
+Metal1 to TopMetal1, because TopMetal2 belongs to the top level.
+
+Clock trees
+-----------
+
+Both clocks enter on the south edge, ``clk_core`` at the middle so that its
+tree is rooted centrally. The trees are built within the kit's fanout limit
+of 8, with the SRAM clock pins balanced against the flops. The skew target
+on ``clk_core`` is 0.6 ns, measured by ``scripts/clock_skew.tcl`` at each
+corner. The clock gates are ``sg13g2_slgcp_1``, one per enable that Yosys
+finds plus one per lane, and the tree builder buffers behind them.
 
 Modes and test
 --------------
