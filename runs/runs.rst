@@ -38,3 +38,13 @@ corner, both from the flow's own reports unless the row says sign-off.
      - not routed
      - 738,107
      - :doc:`002-first-placement`
+   * - 003
+     - 166aea5
+     - placement, 6 lanes
+     - +0.309
+     - 0.000
+     - -0.173
+     - not routed
+     - not routed
+     - 757,193
+     - :doc:`003-rtl-timing`
