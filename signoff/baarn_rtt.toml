@@ -3,10 +3,21 @@
 include = "signoff/baarn_rtt.limits.toml"
 design = "design.json"
 
+# The flow's output folder and last stage; -D flow=build/NAME -D stage=eco
+# judges another run of the flow or its ECO
+[vars]
+flow = "build/flow"
+stage = "final"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/$stage.gds"
+
+# The kit's extra DRC rules take over an hour on this die; a release leaves
+# them out above 10,000 cells too
+[decks]
+extra_rules = false
 
 # Kit SRAMs
 [[macro]]

@@ -1,0 +1,114 @@
+# Timing ECO on the routed baarn_rtt
+source flow/setup.tcl
+
+read_db $out/final.odb
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+set block [ord::get_db_block]
+set reports $out/reports
+
+# Read sign-off's parasitics, or the flow's own extraction
+# The flow's SPEF comes from final.tcl, because extracting in this session
+# would drop the router's patches from the database written below.
+set spef_dir [expr {[info exists ::env(SIGNOFF_PARASITICS)] ? $::env(SIGNOFF_PARASITICS) : ""}]
+set slow_spef [lindex [glob -nocomplain $spef_dir/slow*.spef] 0]
+set fast_spef [lindex [glob -nocomplain $spef_dir/fast*.spef] 0]
+if {$spef_dir ne "" && $slow_spef ne "" && $fast_spef ne ""} {
+    read_spef -corner slow $slow_spef
+    read_spef -corner fast $fast_spef
+    puts "eco: parasitics from $slow_spef and $fast_spef"
+} elseif {[file exists $out/final.spef]} {
+    read_spef -corner slow $out/final.spef
+    read_spef -corner fast $out/final.spef
+    puts "eco: parasitics from $out/final.spef"
+} else {
+    error "eco: no parasitics, run make final first"
+}
+
+# Measure what fails
+set setup_before [sta::worst_slack -corner slow -max]
+set hold_before [sta::worst_slack -corner fast -min]
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: before, setup %.3f ns at slow, hold %.3f ns at fast, %d slew and capacitance misses" \
+    $setup_before $hold_before $electrical_before]
+
+# Record every cell, its master, its place and its nets
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
+        }
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $states
+}
+
+if {$setup_before >= 0.0 && $hold_before >= 0.0 && !$electrical_before} {
+    puts "eco: nothing fails, the routed database is kept as it is"
+} else {
+    # Repair on the routed design
+    remove_fillers
+    set before [cell_states]
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup_margin 0.02 -hold_margin 0.03 -max_utilization 70
+
+    # Legalize only the new and resized cells
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    # Reroute the nets of every cell that changed
+    set after [cell_states]
+    set touched {}
+    foreach {states others} [list $after $before $before $after] {
+        dict for {name state} $states {
+            if {[dict exists $others $name] && [dict get $others $name] eq $state} continue
+            foreach net_name [lindex $state 3] {
+                set net [$block findNet $net_name]
+                if {$net ne "NULL"} { dict set touched $net_name $net }
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [dict size $touched] touched nets to reroute"
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+    detailed_route -output_drc $reports/eco_violations.rpt -verbose 1
+
+    # Fill again and join the new cells to the supplies
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+    global_connect
+}
+
+# Rename nets that share a name with a cell, which no netlist can hold
+# This follows repair, because the timer crashed on the renamed database.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] eq "NULL"} continue
+    $net rename "[$net getName]_net"
+    incr renamed
+}
+puts "eco: renamed $renamed nets that shared a name with a cell"
+
+save_stage eco
+write_def $out/eco.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/eco.v
+puts "eco: wrote $out/eco.def and $out/eco.v"
