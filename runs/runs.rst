@@ -48,3 +48,13 @@ corner, both from the flow's own reports unless the row says sign-off.
      - not routed
      - 757,193
      - :doc:`003-rtl-timing`
+   * - 004
+     - 166aea5
+     - routed GDS
+     - +0.224
+     - 0.000
+     - -0.112
+     - 0
+     - 0 (router)
+     - 1,257,650
+     - :doc:`004-first-route`
