@@ -50,3 +50,45 @@ reason = "scan flops, chains and the lockup latch are added after synthesis, and
 what = "latch"
 names = ["scan_lockup_7"]
 reason = "lockup latch between the clk_core and clk_reg parts of scan chain 7, transparent while clk_core is low"
+
+# Register port handshake, clk_reg to clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_level"]
+reason = "request level of the four-phase handshake, taken by two clk_core flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_we", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
+reason = "held stable from before the request level rises until the acknowledge returns"
+
+# Register port handshake, clk_core to clk_reg
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_level"]
+reason = "acknowledge level of the handshake, taken by two clk_reg flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_hold"]
+reason = "read data held from before the acknowledge level rises until the next request"
+
+# Core-in-reset flag
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_reg_port.u_core_sync*"]
+reason = "rst_core_n taken as data by two clk_reg flops, so the flag asserts and releases synchronously"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-flop reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, and the tester holds both resets static while it shifts"
