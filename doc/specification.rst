@@ -484,8 +484,10 @@ Floorplan
 The die is long and narrow, 4:1 east-west, between the modem to the north
 and the application subsystem to the south. The flow sizes it from the
 synthesized cell area after scan plus the 412,060 um2 of SRAMs at 53%
-utilization. The RTL of commit 8bb1582 gives a die of 2,946.16 by 736.54 um
-(2,169,965 um2) and a core of 2,922.72 by 710.64 um.
+utilization. The RTL is frozen at commit 166aea5, and the die outline that
+it gives is fixed from then on: 2,946.16 by 736.54 um (2,169,965 um2), with
+a core of 2,922.72 by 710.64 um. After the freeze an RTL change needs a
+reason from a report, a review finding or a failing test.
 
 All five SRAMs stand in one row flush with the north core edge, in R0, so
 their pins face south into the logic: capture banks 0 and 1 at the west,

@@ -3,12 +3,12 @@
 Baarn-RTT is the round-trip timing engine of a Bluetooth LE channel-sounding
 SoC. For each sounding step it captures 400 I/Q samples from the modem,
 correlates them with a GFSK replica of the step's sequence at 8 lags and 4
-quarter-sample phases, fits the correlation peak and writes a 32-bit time of
+quarter-sample phases, in 6 lanes, fits the correlation peak and writes a 32-bit time of
 arrival into a result SRAM that software reads over a register port. It is
 hardened as one flat block, `baarn_rtt`, on IHP SG13G2 at 117.5 MHz, with
 five kit SRAMs. The block is flat, so no timing across levels applies.
 
-![Placed layout](runs/figures/place.png)
+![Routed layout of run 004](runs/figures/final-004.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -16,11 +16,79 @@ review findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-@STATUS@
+The block is **not signed off**. The RTL, model, bench, constraints and the
+flow to a routed GDS are in place. The RTL is frozen (see below), and the
+remaining misses are in the back end. Figures below name their run
+(`runs/`) and commit.
+
+Closed:
+
+* Specification, interface, reference model and review table (R1 to R16).
+* Full RTL at 6 lanes (the lane count nearest the planned cell count, run
+  001), passing its unit tests and all eight bench runs bit-exactly against
+  the model.
+* Sign-off's function checks at commit 166aea5: design, bench, coverage
+  (99.7% of lines, 99.3% of branches) and mutants (28 of 30, and 19 of 20
+  in control logic).
+* Placement within the period and every peak-pipeline stage within 1.5 ns of
+  the slowest (run 003), and a routed GDS with no router violations (run 004).
+* Scan shift simulation through all 8 chains and the four-state simulation
+  of the placed netlist (`make scan-sim four-state`).
+
+Open, each listed in `signoff/pending` with its figure:
+
+* Hold at the fast corner after routing, fanout of the clock tree's first
+  level, and the SRAM read-data capacitance (run 004).
+* Whatever the whole sign-off run of run 004 reports (see its record).
+* The cell count, 50,304 logic cells against the planned 31,000 (no lane
+  count comes nearer).
+* The replica table's bias on the fitted time (R16).
+
+RTL freeze is declared at commit 166aea5. The die outline that 53%
+utilization gives at freeze is 2,946.16 by 736.54 um (2,169,965 um2),
+4:1, with a core of 2,922.72 by 710.64 um.
 
 ## Targets
 
-@TARGETS@
+| Target | Limit | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Peak-to-timestamp latency | at most 20 cycles | 11 cycles | bench, 166aea5 |
+| Step deadline | at most 24,000 ns | 20,943 ns | bench, 166aea5 |
+| Sustained sample rate | at least 8,000 ksps | 20,560 ksps (burst) | bench, 166aea5 |
+| SRAM area | at least 412,000 um2 | 412,060 um2 | 004, 166aea5 |
+| Setup, func, slow corner | met | +0.224 ns (flow extraction) | 004, 166aea5 |
+| Hold, fast corner | met | -0.112 ns (flow extraction) | 004, 166aea5 |
+| Skew on clk_core | 0.6 ns | 0.45 ns slow, 0.32 ns fast, after the tree | F2 run on the older RTL |
+| Stage balance | within 1.5 ns | 1.0 ns spread, placed | 003, 166aea5 |
+| Fanout after placement | at most 20 | 8 | 003, 166aea5 |
+| Static IR drop | 3% per rail | see run 004 | 004 |
+| Cells | about 31,000 | 50,304 logic cells | 003, 166aea5 |
+| Die | 4:1 at 53% | 2,946.16 x 736.54 um, 53.3% | 003, 166aea5 |
+
+## Verification
+
+The bench (`tb/baarn_rtt_tb.sv`) is written from the specification and
+reads the model's cases in `tests/cases/`. Its eight runs take about 5 s
+together: the 8 MS/s workload, a burst, each reset alone in mid-traffic,
+the register map with reads meeting the result write, framing errors, the
+corner cases and 256 steps to the self-disarm. At commit 166aea5 sign-off's
+function checks pass: coverage 99.7% of lines and 99.3% of branches, and 28
+of 30 mutants caught (19 of 20 in control logic). Three survivors remain,
+each read as invisible at the ports:
+
+* lane 4's enable for point 34 in the last pass: the peak search ignores
+  that lane in that pass, and the lane's value is overwritten before use;
+* the capture write enable without its reset: at most one write at the first
+  edge of a core reset, into a bank that every step rewrites before it is
+  read;
+* the register file's half select loaded on other accesses too: the held
+  address is stable for a cycle before every access, so the value is the
+  same.
+
+Further checks of the project's own: `make scan-sim` (all 8 chains),
+`make four-state` (no control output unknown after reset, RTL and netlist),
+`make flow-checks` and `make flow-tests` (each check seen to fail on a bad
+input), and the skew and stage-balance scripts.
 
 ## Using the repository
 
