@@ -45,6 +45,10 @@ set margin [expr {3 * $row_height}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set die_height [expr {(10.0 * $margin + sqrt(100.0 * $margin ** 2 - 16.0 * (4.0 * $margin ** 2 - $core_area))) / 8.0}]
 set die_height [expr {ceil($die_height / 0.02) * 0.02}]
+puts [format "floorplan: 53%% of the synthesized area gives a die %.2f um high" $die_height]
+
+# Keep the outline fixed at RTL freeze (commit 166aea5)
+set die_height 736.54
 set die_width [expr {4.0 * $die_height}]
 set core_rows [expr {int(($die_height - 2.0 * $margin) / $row_height)}]
 set core_top [expr {$margin + $core_rows * $row_height}]
