@@ -51,27 +51,23 @@ what = "latch"
 names = ["scan_lockup_7"]
 reason = "lockup latch between the clk_core and clk_reg parts of scan chain 7, transparent while clk_core is low"
 
-# Register port handshake, clk_reg to clk_core
+# Register port handshake; flattening names these registers after the nets
+# that join u_reg_port and u_regs
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.req_level"]
-reason = "request level of the four-phase handshake, taken by two clk_core flops"
+from = ["req_level", "ack_level"]
+reason = "request and acknowledge levels of the four-phase handshake, each taken by two flops of the other clock"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.held_we", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
-reason = "held stable from before the request level rises until the acknowledge returns"
-
-# Register port handshake, clk_core to clk_reg
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.ack_level"]
-reason = "acknowledge level of the handshake, taken by two clk_reg flops"
+from = ["held_we", "held_addr", "coarse_wdata"]
+reason = "write enable, address and write data held in clk_reg from before the request level rises until the acknowledge returns"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.read_hold"]
-reason = "read data held from before the acknowledge level rises until the next request"
+from = ["read_hold"]
+to = ["reg_rdata"]
+reason = "read data held in clk_core from before the acknowledge level rises until the next request"
 
 # Core-in-reset flag
 [[crossing]]
