@@ -68,8 +68,8 @@ A row whose test has not run yet says so.
      - costs margin
      - The phases are selected at the spine root, which carries 8 bits at 8
        lanes and 16 at the built 6 lanes.
-     - placed-timing report of the spine in the first placement run record;
-       not run yet
+     - placed timing of runs 002 and 003, where no spine path is among
+       the worst
    * - R8
      - A core reset 10 ns after the core raises the acknowledge could let
        ``reg_ack`` appear 45 ns into the reset.
@@ -92,14 +92,16 @@ A row whose test has not run yet says so.
      - blocks sign-off
      - Scaling enters the timestamp adder, the rounded sum drives the SRAM
        pins, and the squares are split as reduction and final add.
-     - stage-balance script on placed timing; not run yet
+     - stage-balance script on placed timing, which passes in run 003
+       (0.93 ns spread); not yet run on the routed layout
    * - R11
      - With 492,000 um2 of cells the 4:1 core at 53% is narrower than the
        SRAM row with 40 um channels.
      - costs margin
      - Channels without pins are 15 um. Below about 505,000 um2 of cells
        the result SRAM moves to the south-east corner, pins north.
-     - floorplan check script at the first floorplan; not run yet
+     - floorplan check script, which passes from run 002 on; the core
+       holds the whole row
    * - R12
      - The coarse counter had no time base. Counting accepted samples
        stamps a step 1 ms after the previous one 950 us early.
@@ -116,8 +118,8 @@ A row whose test has not run yet says so.
      - The flag is ``rst_core_n`` through a two-flop synchronizer, and
        ``reg_ack`` and ``reg_rdata`` come from flops. An acknowledge in the
        two-edge window belongs to an access performed before the reset.
-     - bench run ``resets_core`` passes; the crossings check of sign-off
-       needs the final netlist and has not run yet
+     - bench run ``resets_core`` passes, and sign-off's crossings check
+       passes on run 005
    * - R14
      - In back-to-back steps the result reaches the timestamp while the
        next pair is correlated, so it takes that pair's coarse count and

@@ -58,3 +58,13 @@ corner, both from the flow's own reports unless the row says sign-off.
      - 0 (router)
      - 1,257,650
      - :doc:`004-first-route`
+   * - 005
+     - 166aea5
+     - ECO and sign-off
+     - +0.163 (sign-off)
+     - 0.000
+     - -0.057 (sign-off)
+     - 0
+     - 0 (router); sign-off DRC see record
+     - 1,257,650 before the ECO
+     - :doc:`005-eco-signoff`

@@ -17,36 +17,47 @@ review findings in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The block is **not signed off**. The RTL, model, bench, constraints and the
-flow to a routed GDS are in place. The RTL is frozen (see below), and the
-remaining misses are in the back end. Figures below name their run
-(`runs/`) and commit.
+flow to a routed GDS are in place, the RTL is frozen at commit 166aea5, and
+the remaining misses lie in the back end. Figures below name their run
+(`runs/`) and commit. The block is flat, so no timing across levels
+applies.
 
 Closed:
 
 * Specification, interface, reference model and review table (R1 to R16).
 * Full RTL at 6 lanes (the lane count nearest the planned cell count, run
-  001), passing its unit tests and all eight bench runs bit-exactly against
-  the model.
-* Sign-off's function checks at commit 166aea5: design, bench, coverage
-  (99.7% of lines, 99.3% of branches) and mutants (28 of 30, and 19 of 20
-  in control logic).
-* Placement within the period and every peak-pipeline stage within 1.5 ns of
-  the slowest (run 003), and a routed GDS with no router violations (run 004).
+  001), bit-exact against the model in all eight bench runs.
+* Sign-off's function checks at 166aea5: design, bench, coverage (99.7% of
+  lines, 99.3% of branches) and mutants (28 of 30, and 19 of 20 in control
+  logic).
+* Placement within the period with every peak-pipeline stage within 1.5 ns
+  of the slowest (run 003), a routed GDS with no router violations (run
+  004), and an ECO on it (run 005).
+* On run 005, sign-off passes lock, bench, size, structure, equiv, rtl,
+  crossings, placement, macros, grid, routing, parasitics, corners,
+  constrained, exceptions, sdc, clocks, power, ir and lvs.
 * Scan shift simulation through all 8 chains and the four-state simulation
   of the placed netlist (`make scan-sim four-state`).
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its figure:
 
-* Hold at the fast corner after routing, fanout of the clock tree's first
-  level, and the SRAM read-data capacitance (run 004).
-* Whatever the whole sign-off run of run 004 reports (see its record).
-* The cell count, 50,304 logic cells against the planned 31,000 (no lane
-  count comes nearer).
+* Hold at the fast corner on six scan-data endpoints, -0.057 ns (run 005).
+* Antenna ratio on two nets that the ECO rerouted (run 005).
+* Electrical limits: SRAM read-data capacitance, five clock buffers driving
+  16 loads, one SRAM input slew (run 005). The committed clock-tree step
+  splits those clock nets, but has not been taken to a routed layout yet.
+* clk_core skew 0.714 ns at the slow corner against 0.6, SRAM clock pins
+  included (run 005).
+* The cell count, 50,304 logic cells against the planned 31,000; no lane
+  count from 6 to 12 comes nearer (runs 001 and 003).
 * The replica table's bias on the fitted time (R16).
+* Sign-off's drc and gatesim had not finished on run 005 when this was
+  written; see its record.
 
 RTL freeze is declared at commit 166aea5. The die outline that 53%
-utilization gives at freeze is 2,946.16 by 736.54 um (2,169,965 um2),
-4:1, with a core of 2,922.72 by 710.64 um.
+utilization gives at freeze is 2,946.16 by 736.54 um (2,169,965 um2), 4:1,
+with a core of 2,922.72 by 710.64 um, and the floorplan script now builds
+that outline whatever the synthesized area.
 
 ## Targets
 
@@ -55,15 +66,18 @@ utilization gives at freeze is 2,946.16 by 736.54 um (2,169,965 um2),
 | Peak-to-timestamp latency | at most 20 cycles | 11 cycles | bench, 166aea5 |
 | Step deadline | at most 24,000 ns | 20,943 ns | bench, 166aea5 |
 | Sustained sample rate | at least 8,000 ksps | 20,560 ksps (burst) | bench, 166aea5 |
-| SRAM area | at least 412,000 um2 | 412,060 um2 | 004, 166aea5 |
-| Setup, func, slow corner | met | +0.224 ns (flow extraction) | 004, 166aea5 |
-| Hold, fast corner | met | -0.112 ns (flow extraction) | 004, 166aea5 |
-| Skew on clk_core | 0.6 ns | 0.45 ns slow, 0.32 ns fast, after the tree | F2 run on the older RTL |
-| Stage balance | within 1.5 ns | 1.0 ns spread, placed | 003, 166aea5 |
+| SRAM area | at least 412,000 um2 | 412,060 um2 | 003, 166aea5 |
+| Setup, both modes, every corner | met | +0.163 ns at slow (sign-off) | 005, 166aea5 |
+| Hold, both modes, every corner | met | -0.057 ns at fast (sign-off) | 005, 166aea5 |
+| Skew on clk_core | 0.6 ns | 0.714 ns slow, 0.352 ns fast | 005, 166aea5 |
+| Stage balance | within 1.5 ns | 0.93 ns spread, placed | 003, 166aea5 |
 | Fanout after placement | at most 20 | 8 | 003, 166aea5 |
-| Static IR drop | 3% per rail | see run 004 | 004 |
+| Static IR drop | 3% per rail | 0.05% VDD, 0.08% VSS, fed at every TopMetal1 pin | 005, 166aea5 |
 | Cells | about 31,000 | 50,304 logic cells | 003, 166aea5 |
-| Die | 4:1 at 53% | 2,946.16 x 736.54 um, 53.3% | 003, 166aea5 |
+| Die | 4:1 at 53% | 2,946.16 x 736.54 um, 53.3% at the floorplan | 003, 166aea5 |
+
+The IR figure feeds the grid at every one of its TopMetal1 pins, so it is a
+lower bound until the top level gives the real feed points.
 
 ## Verification
 
