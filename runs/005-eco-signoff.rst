@@ -17,9 +17,7 @@ Sign-off ran on ``eco.odb`` and ``eco.gds`` with
 ``signoff run signoff/baarn_rtt.toml -D flow=build/r2 -D stage=eco --only
 bench,gatesim,logic,timing,layout,decks,project --out build/signoff/r2eco``,
 leaving out coverage and mutants, which pass at the same commit
-(``build/signoff/fn_head``). Its lines, as far as the run got:
-
-::
+(``build/signoff/fn_head``). Its verdict lines::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -47,6 +45,13 @@ leaving out coverage and mutants, which pass at the same commit
     PASS  ir           2 of 2 items passed, 889 s
     PASS  rtl          7 of 7 items passed, 1154 s
     PASS  lvs          11 of 11 items passed, 1274 s
+    PASS  drc          3 of 3 items passed, 1369 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+    figures: bench_latency_cycles=11 bench_deadline_ns=20943 bench_cycles=80408 bench_sample_rate_ksps=20560 synth_cells=1.029e+05 die_area_um2=2.17e+06 core_area_um2=2.077e+06 cell_area_um2=8.4708e+05 wire_length_um=2.5356e+06 power_mw=15.445 period_ns=8.51 setup_slack_ns=0.16293 hold_slack_ns=-0.05662 timed_endpoints=16966 exceptions=12 excepted_endpoints=1936 max_delays_ns=73.51
+    SIGNOFF FAIL baarn_rtt (not signed off): 22 passed; failed: crossings, antenna, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults; not run: design, coverage, mutants
 
 Setup slack is met in both modes at every corner. The hold misses are six
 scan-data endpoints in the correlator, by at most 0.057 ns. Crossings
@@ -67,6 +72,11 @@ The clock tree of commit 3968f93, run from the same placement in
 
 so the fanout miss is mended in the scripts. That run had not finished
 routing when this record was written, and was not judged.
+
+DRC ran the kit's main rules without the extra rules, as a release of over
+10,000 cells does, and found nothing. The record check needs
+``runs/signoff.csv``, which only a whole run with ``--record`` writes, and
+this run left coverage and mutants out.
 
 Open after this run, each in ``signoff/pending``: the antenna ratio on two
 rerouted nets, the SRAM read-data capacitance, the clock fanout and one SRAM

@@ -65,6 +65,6 @@ corner, both from the flow's own reports unless the row says sign-off.
      - 0.000
      - -0.057 (sign-off)
      - 0
-     - 0 (router); sign-off DRC see record
+     - 0 (router and sign-off)
      - 1,257,650 before the ECO
      - :doc:`005-eco-signoff`

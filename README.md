@@ -33,9 +33,10 @@ Closed:
 * Placement within the period with every peak-pipeline stage within 1.5 ns
   of the slowest (run 003), a routed GDS with no router violations (run
   004), and an ECO on it (run 005).
-* On run 005, sign-off passes lock, bench, size, structure, equiv, rtl,
-  crossings, placement, macros, grid, routing, parasitics, corners,
-  constrained, exceptions, sdc, clocks, power, ir and lvs.
+* On run 005, sign-off passes lock, bench, gatesim, size, structure, equiv,
+  rtl, crossings (with the names of commit 8d1d25c), placement, macros,
+  grid, routing, parasitics, corners, constrained, exceptions, sdc, clocks,
+  power (15.4 mW), ir, drc (main rules) and lvs, and the goals.
 * Scan shift simulation through all 8 chains and the four-state simulation
   of the placed netlist (`make scan-sim four-state`).
 
@@ -51,8 +52,8 @@ Open, each in `signoff/pending` with its figure:
 * The cell count, 50,304 logic cells against the planned 31,000; no lane
   count from 6 to 12 comes nearer (runs 001 and 003).
 * The replica table's bias on the fitted time (R16).
-* Sign-off's drc and gatesim had not finished on run 005 when this was
-  written; see its record.
+* `runs/signoff.csv`, which the record check needs, waits for a whole run
+  with `--record` after these misses are mended.
 
 RTL freeze is declared at commit 166aea5. The die outline that 53%
 utilization gives at freeze is 2,946.16 by 736.54 um (2,169,965 um2), 4:1,
