@@ -13,7 +13,7 @@ detailed_route -output_drc $reports/drt_violations.rpt \
 
 # Repair antennas that the wires still break, once
 check_antennas -report_file $reports/drt_antennas.txt
-if {[repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10]} {
+if {[repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} {
     detailed_route -output_drc $reports/drt_violations.rpt -verbose 1
     check_antennas -report_file $reports/drt_antennas.txt
 }

@@ -56,7 +56,9 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0 && !$electrical_before} {
     set before [cell_states]
     global_route -start_incremental
     repair_design
-    repair_timing -setup_margin 0.02 -hold_margin 0.03 -max_utilization 70
+    # Hold gets 0.1 ns, because the reroute below moves the touched nets and
+    # 0.03 ns left six scan-data endpoints 0.06 ns short at sign-off.
+    repair_timing -setup_margin 0.02 -hold_margin 0.1 -max_utilization 70
 
     # Legalize only the new and resized cells
     set locked {}
@@ -91,6 +93,15 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0 && !$electrical_before} {
     puts "eco: [dict size $touched] touched nets to reroute"
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
     detailed_route -output_drc $reports/eco_violations.rpt -verbose 1
+
+    # Repair antennas on the rerouted nets
+    # A reroute can break the ratio on long nets that passed before.
+    for {set round 1} {$round <= 3} {incr round} {
+        check_antennas -report_file $reports/eco_antennas.txt
+        if {![repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20]} break
+        detailed_route -output_drc $reports/eco_violations.rpt -verbose 1
+        puts "eco: antenna round $round rerouted"
+    }
 
     # Fill again and join the new cells to the supplies
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -28,9 +28,12 @@ report_worst_slack -min
 # Repair what the routed estimate still misses
 # Setup reads worse here than after the tree and improves once extracted, so
 # only misses beyond 0.3 ns are repaired. Hold gets 0.1 ns because the reroute
-# below and extraction take some of it back. Margins on slew and capacitance
-# keep the SRAM outputs within their 64 fF once routed.
+# below and extraction take some of it back. The SRAM read-data pins are held
+# to 40 fF, because their long wires extracted up to 1.5 times the estimate
+# and sign-off adds 12% at the slow corner to the 64 fF limit's load.
 global_route -start_incremental
+set sram_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]
+set_max_capacitance 0.04 $sram_outputs
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup_margin -0.3 -hold_margin 0.1 -repair_tns 50 -max_utilization 70
 detailed_placement

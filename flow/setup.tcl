@@ -13,9 +13,11 @@ proc macro_view {master kind corner} {
     return $path
 }
 
-# Read Liberty at the slow and fast corners
-define_corners slow fast
+# Read Liberty at the slow and fast corners, or at the corners named in FLOW_CORNERS
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow fast"}]
+define_corners {*}$corners
 foreach {corner cells macros} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+    if {$corner ni $corners} continue
     read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
     foreach master $macro_masters {
         read_liberty -corner $corner [macro_view $master lib $macros]
@@ -39,6 +41,12 @@ proc read_constraints {} {
         error "setup: $sdc does not read cleanly: $problem"
     }
     source $::platform/setRC.tcl
+
+    # Raise Metal5 to the capacitance that extraction gives
+    # A fit of the extracted SPEF of run 004 against routed length gives
+    # 0.156 fF/um on Metal5, against 0.086 in the platform's table, and long
+    # SRAM read-data wires on Metal5 then broke the 64 fF pin limit unseen.
+    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.56E-04
 }
 
 # Save the stage database

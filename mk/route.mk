@@ -1,6 +1,7 @@
 # Clock tree, routing, GDS and ECO
 
-SIGNOFF_PARASITICS ?= $(BUILD)/signoff/full/parasitics
+# Sign-off's parasitics for the ECO, when named; else the flow's own extraction
+SIGNOFF_PARASITICS ?=
 SKEW_LIMIT_NS := 0.6
 
 HELP += "  cts grt drt final           the flow from placement to that stage (THREADS=$(THREADS))" \
@@ -59,9 +60,9 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb flow/stream.py
 $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.gds flow/layout_picture.py
 	$(RUN_STAGE) picture_final klayout -zz -rd gds=$< -rd png=$@ -r flow/layout_picture.py
 
-# ECO on the routed database, with sign-off's parasitics when they exist
+# ECO on the routed database
 $(FLOW_OUT)/eco.stamp: FORCE | $(FLOW_OUT)/final.odb
-	@$(STAMP) $@ "$(THREADS)" flow/eco.tcl $(OPENROAD_COMMON) $(FLOW_OUT)/final.odb $(wildcard $(SIGNOFF_PARASITICS)/slow*.spef $(SIGNOFF_PARASITICS)/fast*.spef)
+	@$(STAMP) $@ "$(THREADS)" flow/eco.tcl $(OPENROAD_COMMON) $(FLOW_OUT)/final.odb $(if $(SIGNOFF_PARASITICS),$(wildcard $(SIGNOFF_PARASITICS)/slow*.spef $(SIGNOFF_PARASITICS)/fast*.spef))
 
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp
 	SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(RUN_STAGE) eco $(OPENROAD) flow/eco.tcl

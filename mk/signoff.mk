@@ -2,21 +2,28 @@
 
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 8
-FINAL_DB := $(FLOW_OUT)/final.odb
+SIGNOFF_DB := $(FLOW_OUT)/eco.odb
 
-HELP += "  signoff                     the flow to GDS, the project's own checks, and the whole sign-off run" \
+HELP += "  signoff                     the flow to the ECO'd GDS, hand-off views, the project's own checks and the whole sign-off run" \
         "  signoff-checks              floorplan, supply, scan chain, fanout, constraint, stage and skew checks"
 
 .PHONY: signoff signoff-checks
 
 # The floorplan check reads the placed database, since fill and wires on the
 # routed one are outside what it measures.
-signoff-checks: $(FLOW_OUT)/final.gds flow-checks flow-stages flow-skew flow-skew-final flow-tests
-	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_supply.tcl
-	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_scan_chains.tcl
-	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_fanout.tcl
-	CHECK_DB=$(FINAL_DB) FLOW_SDC=sdc/func.sdc $(OPENROAD) scripts/check_sdc.tcl
-	CHECK_DB=$(FINAL_DB) FLOW_SDC=sdc/shift.sdc $(OPENROAD) scripts/check_sdc.tcl
+signoff-checks: $(FLOW_OUT)/eco.gds flow-checks flow-stages flow-skew flow-skew-final flow-skew-eco flow-tests
+	CHECK_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/check_supply.tcl
+	CHECK_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/check_scan_chains.tcl
+	CHECK_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/check_fanout.tcl
+	CHECK_DB=$(SIGNOFF_DB) FLOW_SDC=sdc/func.sdc $(OPENROAD) scripts/check_sdc.tcl
+	CHECK_DB=$(SIGNOFF_DB) FLOW_SDC=sdc/shift.sdc $(OPENROAD) scripts/check_sdc.tcl
 
-signoff: final scan-sim four-state signoff-checks
-	signoff run signoff/baarn_rtt.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+# Every check runs before make stops, and the target fails if any failed
+signoff: eco final handoff
+	@failed=""; \
+	$(MAKE) scan-sim SCAN_DESIGN=$(SIGNOFF_DB) || failed="$$failed scan-sim"; \
+	$(MAKE) four-state four-state-netlist || failed="$$failed four-state"; \
+	$(MAKE) -k signoff-checks || failed="$$failed signoff-checks"; \
+	signoff run signoff/baarn_rtt.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "make signoff: every check passed"

@@ -35,7 +35,11 @@ if {$sdc_mode eq "func"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# A hand-off timing model leaves the input drivers out, because the model
+# would count the driver into every arc and the top brings its own.
+if {![info exists ::sdc_model_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_max_fanout 20 [current_design]
 

@@ -3,11 +3,11 @@
 include = "signoff/baarn_rtt.limits.toml"
 design = "design.json"
 
-# The flow's output folder and last stage; -D flow=build/NAME -D stage=eco
-# judges another run of the flow or its ECO
+# The flow's output folder and last stage; -D flow=build/NAME -D stage=final
+# judges another run of the flow, or the routed database before its ECO
 [vars]
 flow = "build/flow"
-stage = "final"
+stage = "eco"
 
 [files]
 synth = "$flow/synth.v"

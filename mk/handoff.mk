@@ -1,0 +1,41 @@
+# Hand-off views
+
+HANDOFF := $(FLOW_OUT)/handoff
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/baarn_rtt,.gds .v .spef .lef _pins.txt) \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/baarn_rtt_$(corner).lib) \
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/baarn_rtt_$(mode).sdc)
+
+HELP += "  handoff                     GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC by mode and pin order of eco.odb" \
+        "  flow-skew-eco               clk_core skew on the extracted ECO layout, checked against $(SKEW_LIMIT_NS) ns"
+
+.PHONY: handoff flow-skew-eco
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/baarn_rtt.gds: $(FLOW_OUT)/eco.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/baarn_rtt.v: $(FLOW_OUT)/eco.odb
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW_OUT)/eco.v $@
+
+# Extraction, abstract and pin order
+$(HANDOFF)/baarn_rtt.spef $(HANDOFF)/baarn_rtt.lef $(HANDOFF)/baarn_rtt_pins.txt &: $(FLOW_OUT)/eco.odb flow/handoff.tcl
+	HANDOFF_STEP=layout $(RUN_STAGE) handoff_layout $(OPENROAD) flow/handoff.tcl
+
+# One session for each corner, so that no model mixes two corners' delays
+$(HANDOFF)/baarn_rtt_%.lib: $(HANDOFF)/baarn_rtt.spef flow/handoff.tcl $(OPENROAD_COMMON) sdc/func.sdc
+	HANDOFF_STEP=model FLOW_CORNERS=$* FLOW_SDC=sdc/func.sdc $(RUN_STAGE) handoff_$* $(OPENROAD) flow/handoff.tcl
+
+$(HANDOFF)/baarn_rtt_%.sdc: $(FLOW_OUT)/eco.odb flow/handoff.tcl $(OPENROAD_COMMON) sdc/%.sdc
+	HANDOFF_STEP=sdc FLOW_SDC=sdc/$*.sdc $(RUN_STAGE) handoff_sdc_$* $(OPENROAD) flow/handoff.tcl
+
+# Skew on the extracted ECO layout
+$(FLOW_OUT)/reports/clock_skew_eco_extracted.txt: $(FLOW_OUT)/eco.odb $(HANDOFF)/baarn_rtt.spef scripts/clock_skew.tcl $(OPENROAD_COMMON)
+	CHECK_DB=$< SPEF=$(HANDOFF)/baarn_rtt.spef SKEW_REPORT=$@ $(OPENROAD) scripts/clock_skew.tcl
+
+flow-skew-eco: $(FLOW_OUT)/reports/clock_skew_eco_extracted.txt
+	python3 scripts/check_clock_skew.py $< $(SKEW_LIMIT_NS)
