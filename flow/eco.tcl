@@ -48,13 +48,78 @@ proc cell_states {} {
     return $states
 }
 
-if {$setup_before >= 0.0 && $hold_before >= 0.0 && !$electrical_before} {
+# Find the clk_core leaves that start too early
+# Extraction spreads the tree about twice as wide as the estimates that it was
+# built on, so the leaves are lifted here on extracted arrivals. A leaf whose
+# first register starts more than 0.45 ns before the latest clock pin gets
+# enough buffers in series, at about 0.12 ns each at the slow corner, to come
+# within that, unless that would make its last register the latest.
+set lift_window 0.45e-9
+set lift_step 0.12e-9
+sta::worst_slack_cmd max
+set register_cells {}
+foreach inst [all_registers -clock clk_core -edge_triggered] {
+    dict set register_cells [[sta::sta_to_db_inst $inst] getName] 1
+}
+set leaves {}
+set leaf_nets {}
+set latest 0.0
+set earliest 1.0
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} continue
+    set arrival [$path arrival]
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+    set net [get_nets -of_objects $pin]
+    dict lappend leaves [get_full_name $net] $arrival
+    dict set leaf_nets [get_full_name $net] [sta::sta_to_db_net $net]
+}
+set lifts {}
+dict for {name arrivals} $leaves {
+    set first [tcl::mathfunc::min {*}$arrivals]
+    set last [tcl::mathfunc::max {*}$arrivals]
+    if {$first >= $latest - $lift_window} continue
+    set count [expr {int(ceil(($latest - $lift_window - $first) / $lift_step))}]
+    while {$count > 0 && $last + $count * $lift_step > $latest} { incr count -1 }
+    if {!$count} continue
+
+    # Lift only a leaf that drives registers alone
+    set net [dict get $leaf_nets $name]
+    set driver ""
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+        if {![dict exists $register_cells [[$iterm getInst] getName]]} { incr others }
+    }
+    if {$others || $driver eq ""} continue
+    dict set lifts [$net getName] [list $count $driver]
+}
+set skew_before [expr {($latest - $earliest) * 1e9}]
+puts [format "eco: clk_core arrivals spread %.3f ns at slow, %d leaves to lift" $skew_before [dict size $lifts]]
+
+if {$setup_before >= 0.0 && $hold_before >= 0.0 && !$electrical_before && ![dict size $lifts]} {
     puts "eco: nothing fails, the routed database is kept as it is"
 } else {
     # Repair on the routed design
     remove_fillers
     set before [cell_states]
     global_route -start_incremental
+
+    # Lift the early leaves
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    dict for {name lift} $lifts {
+        lassign $lift count driver
+        lassign [$driver getLocation] x y
+        for {set step 0} {$step < $count} {incr step} {
+            insert_buffer -net $name -buffer_cell sg13g2_buf_8 -buffer_name clock_eco -net_name clock_eco_net \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            incr added
+        }
+    }
+    puts "eco: $added buffers lift [dict size $lifts] clk_core leaves"
+
     repair_design
     # Hold gets 0.1 ns, because the reroute below moves the touched nets and
     # 0.03 ns left six scan-data endpoints 0.06 ns short at sign-off.
@@ -97,8 +162,8 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0 && !$electrical_before} {
     # Repair antennas on the rerouted nets
     # A reroute can break the ratio on long nets that passed before.
     for {set round 1} {$round <= 3} {incr round} {
-        check_antennas -report_file $reports/eco_antennas.txt
-        if {![repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20]} break
+        if {![check_antennas -report_file $reports/eco_antennas.txt]} break
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
         detailed_route -output_drc $reports/eco_violations.rpt -verbose 1
         puts "eco: antenna round $round rerouted"
     }

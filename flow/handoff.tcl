@@ -20,7 +20,8 @@ if {$step eq "layout"} {
     # Write the abstract with every layer under the block's signals blocked
     write_abstract_lef -bloat_occupied_layers $handoff/baarn_rtt.lef
 
-    # List the pins by edge, west to east and south to north
+    # List the pins by edge, west to east and south to north, and the supply
+    # straps last
     set die [$block getDieArea]
     set pins {}
     foreach bterm [$block getBTerms] {
@@ -31,6 +32,9 @@ if {$step eq "layout"} {
                 set side [expr {$y > ([$die yMin] + [$die yMax]) / 2 ? "north" : "south"}]
                 if {$x <= [$die xMin] + 1} { set side west }
                 if {$x >= [$die xMax] - 1} { set side east }
+
+                # Supply straps run the height of the block and are met from above
+                if {[$box getDY] > [$die dy] / 2} { set side over }
                 set along [expr {$side in {north south} ? $x : $y}]
                 lappend pins [list $side $along [$bterm getName] [$bterm getIoType] [[$box getTechLayer] getName] \
                     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -39,7 +43,7 @@ if {$step eq "layout"} {
     }
     set handle [open $handoff/baarn_rtt_pins.txt w]
     puts $handle [format "%-6s %-24s %-7s %-10s %10s %10s" side pin dir layer x_um y_um]
-    foreach side {north south west east} {
+    foreach side {north south west east over} {
         foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $side]] {
             lassign $pin side along name direction layer x y
             puts $handle [format "%-6s %-24s %-7s %-10s %10.3f %10.3f" $side $name $direction $layer $x $y]

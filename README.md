@@ -11,8 +11,9 @@ five kit SRAMs. The block is flat, so no timing across levels applies.
 ![Routed layout of run 004](runs/figures/final-004.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
-its ports and registers in [doc/interface.rst](doc/interface.rst), and the
-review findings in [doc/design_review.rst](doc/design_review.rst).
+its ports and registers in [doc/interface.rst](doc/interface.rst), the
+review findings in [doc/design_review.rst](doc/design_review.rst), and the
+hand-off views in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
@@ -129,6 +130,10 @@ database. Other targets:
 | `make synth floorplan pdn place` | the flow up to that stage, each stage saving its database in `build/flow` |
 | `make flow-checks` | floorplan, scan plan, stage balance and fanout checks on the placed design |
 | `make flow-tests` | each flow check run once on a bad input, where it must fail |
+| `make cts grt drt final eco` | the flow from placement through the clock tree, global and detailed routing, the final views and the ECO |
+| `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC by mode and pin order, in `build/flow/handoff` |
+| `make scan-sim four-state` | the scan shift simulation through every chain, and the four-state simulation after reset |
+| `make signoff` | everything above from a clean checkout, the project's own checks, and `signoff run --record` on the ECO'd layout |
 
 `build/` can be a link to a cache folder. Stages are redone when the content
 of their inputs changes, and `THREADS` (default 4) is pinned so that runs
