@@ -84,13 +84,16 @@ dict for {name arrivals} $leaves {
     while {$count > 0 && $last + $count * $lift_step > $latest} { incr count -1 }
     if {!$count} continue
 
-    # Lift only a leaf that drives registers alone
+    # Lift only a leaf that drives registers and the tree's dummy loads
     set net [dict get $leaf_nets $name]
     set driver ""
     set others 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
-        if {![dict exists $register_cells [[$iterm getInst] getName]]} { incr others }
+        if {[dict exists $register_cells [[$iterm getInst] getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} { incr others }
+        }
     }
     if {$others || $driver eq ""} continue
     dict set lifts [$net getName] [list $count $driver]
@@ -98,7 +101,73 @@ dict for {name arrivals} $leaves {
 set skew_before [expr {($latest - $earliest) * 1e9}]
 puts [format "eco: clk_core arrivals spread %.3f ns at slow, %d leaves to lift" $skew_before [dict size $lifts]]
 
-if {$setup_before >= 0.0 && $hold_before >= 0.0 && !$electrical_before && ![dict size $lifts]} {
+# Find the SRAM outputs over their load
+# Long read-data wires on Metal5 extract above the estimate that global
+# routing repaired on. An output whose extracted load passes 50 fF, which
+# sign-off's 12% more capacitance at the slow corner brings near the 64 fF
+# limit, gets a buffer beside its pin.
+set sram_outputs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set ::eco_net [get_full_name [get_nets -of_objects $pin]]
+        uplevel #0 {sta::with_output_to_variable ::eco_report {report_net -digits 4 $::eco_net}}
+        if {![regexp {Total capacitance: ([0-9.]+)} $::eco_report -> load]} {
+            error "eco: no load for $::eco_net"
+        }
+        if {$load <= 0.050} continue
+        lassign [$iterm getAvgXY] found x y
+        dict set sram_outputs [[$iterm getNet] getName] [list $x [expr {$y - 3 * [$block getDbUnitsPerMicron]}]]
+    }
+}
+puts "eco: [dict size $sram_outputs] SRAM outputs over 50 fF"
+
+# Find the SRAM inputs with slow edges
+# An SRAM input over 0.5 ns at the slow corner, against the macro's limit of
+# 0.595 ns, gets a buffer beside its pin. The design limit is lowered only
+# to list them, and raised again at once.
+set_max_transition 0.5 [current_design]
+sta::with_output_to_variable slew_report {report_check_types -max_slew -violators}
+set_max_transition 10.0 [current_design]
+set sram_inputs {}
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-} $line -> inst_name pin_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    dict set sram_inputs $inst_name/$pin_name [list [[$iterm getNet] getName] $x [expr {$y - 3 * [$block getDbUnitsPerMicron]}]]
+}
+puts "eco: [dict size $sram_inputs] SRAM inputs over 0.5 ns"
+
+# Find the signal ports that meet logic directly
+# Sign-off wants a buffer or pad at every port that switches. A port whose
+# net reaches anything but a buffer, delay or antenna cell gets a buffer
+# just inside the core edge.
+set core [$block getCoreArea]
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^sg13g2_(buf|dlygate|antenna)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    dict set bare_ports [$bterm getName] [list [$net getName] $x $y]
+}
+puts "eco: [dict size $bare_ports] ports without a buffer"
+
+set edits [expr {[dict size $lifts] + [dict size $sram_outputs] + [dict size $sram_inputs] + [dict size $bare_ports]}]
+if {$setup_before >= 0.0 && $hold_before >= 0.0 && !$electrical_before && !$edits} {
     puts "eco: nothing fails, the routed database is kept as it is"
 } else {
     # Repair on the routed design
@@ -119,6 +188,28 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0 && !$electrical_before && ![dict
         }
     }
     puts "eco: $added buffers lift [dict size $lifts] clk_core leaves"
+
+    # Buffer the SRAM outputs beside their pins
+    dict for {name location} $sram_outputs {
+        lassign $location x y
+        insert_buffer -net $name -buffer_cell sg13g2_buf_4 -buffer_name sram_output -net_name sram_output_net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+
+    # Buffer the slow SRAM inputs beside their pins
+    dict for {pin place} $sram_inputs {
+        lassign $place name x y
+        insert_buffer -net $name -load_pins [get_pins $pin] -buffer_cell sg13g2_buf_4 -buffer_name sram_input \
+            -net_name sram_input_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+
+    # Buffer the bare ports
+    dict for {port place} $bare_ports {
+        lassign $place name x y
+        insert_buffer -net $name -buffer_cell sg13g2_buf_4 -buffer_name port_buffer -net_name port_buffer_net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    puts "eco: buffered [dict size $sram_outputs] SRAM outputs, [dict size $sram_inputs] SRAM inputs and [dict size $bare_ports] ports"
 
     repair_design
     # Hold gets 0.1 ns, because the reroute below moves the touched nets and
