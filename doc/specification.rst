@@ -531,7 +531,10 @@ Both clocks enter on the south edge, ``clk_core`` at the middle so that its
 tree is rooted centrally. The trees are built within the kit's fanout limit
 of 8, with the SRAM clock pins balanced against the flops. The skew target
 on ``clk_core`` is 0.6 ns, measured by ``scripts/clock_skew.tcl`` at each
-corner. The clock gates are ``sg13g2_slgcp_1``, one per enable that Yosys
+corner. Extraction spreads the tree wider than the estimates that it is
+built on, so the ECO stage measures the arrivals again on the extracted
+layout and puts buffers behind the leaves that start more than 0.45 ns
+before the latest clock pin. The clock gates are ``sg13g2_slgcp_1``, one per enable that Yosys
 finds plus one per lane, and the tree builder buffers behind them.
 
 Modes and test

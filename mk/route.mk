@@ -6,7 +6,7 @@ SKEW_LIMIT_NS := 0.6
 
 HELP += "  cts grt drt final           the flow from placement to that stage (THREADS=$(THREADS))" \
         "  gds                         final.odb, .def, .v, .gds and the layout picture final.png" \
-        "  eco                         repair, reroute and stream the routed design as eco.odb and eco.gds" \
+        "  eco                         repair, reroute and stream the routed design as eco.odb, eco.gds and eco.png" \
         "  flow-skew flow-skew-final   clk_core skew after the tree, or on the extracted final layout, checked against $(SKEW_LIMIT_NS) ns" \
         "  route-clean                 remove the stages after placement"
 
@@ -17,7 +17,7 @@ grt: $(FLOW_OUT)/grt.odb
 drt: $(FLOW_OUT)/drt.odb
 final: $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.png
 gds: final
-eco: $(FLOW_OUT)/eco.gds
+eco: $(FLOW_OUT)/eco.gds $(FLOW_OUT)/eco.png
 
 # Clock tree and timing repair
 $(FLOW_OUT)/cts.stamp: FORCE | $(FLOW_OUT)/place.odb
@@ -69,6 +69,9 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp
 
 $(FLOW_OUT)/eco.gds: $(FLOW_OUT)/eco.odb flow/stream.py
 	DESIGN_DEF=$(FLOW_OUT)/eco.def DESIGN_GDS=$@ $(RUN_STAGE) stream_eco klayout -zz -r flow/stream.py
+
+$(FLOW_OUT)/eco.png: $(FLOW_OUT)/eco.gds flow/layout_picture.py
+	$(RUN_STAGE) picture_eco klayout -zz -rd gds=$< -rd png=$@ -r flow/layout_picture.py
 
 route-clean:
 	rm -f $(foreach stage,cts grt drt,$(FLOW_OUT)/$(stage).odb $(FLOW_OUT)/$(stage).stamp) \

@@ -4,6 +4,7 @@ Runs
 One row per run that decided something. Setup slack is the worst func-mode
 path at the slow corner (1.08 V, 125 C, 5% OCV), hold the worst at the fast
 corner, both from the flow's own reports unless the row says sign-off.
+Cell area is OpenROAD's design area, SRAMs included.
 
 .. list-table::
    :header-rows: 1
@@ -68,3 +69,13 @@ corner, both from the flow's own reports unless the row says sign-off.
      - 0 (router and sign-off)
      - 1,257,650 before the ECO
      - :doc:`005-eco-signoff`
+   * - 006
+     - e433e8b
+     - make signoff from a clean checkout
+     - +0.109 (sign-off)
+     - 0.000
+     - +0.051 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 1,278,191 before the ECO
+     - :doc:`006-clean-signoff`

@@ -6,9 +6,9 @@ correlates them with a GFSK replica of the step's sequence at 8 lags and 4
 quarter-sample phases, in 6 lanes, fits the correlation peak and writes a 32-bit time of
 arrival into a result SRAM that software reads over a register port. It is
 hardened as one flat block, `baarn_rtt`, on IHP SG13G2 at 117.5 MHz, with
-five kit SRAMs. The block is flat, so no timing across levels applies.
+five kit SRAMs.
 
-![Routed layout of run 004](runs/figures/final-004.png)
+![Routed layout of run 006](runs/figures/final-006.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), the
@@ -17,69 +17,71 @@ hand-off views in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **not signed off**. The RTL, model, bench, constraints and the
-flow to a routed GDS are in place, the RTL is frozen at commit 166aea5, and
-the remaining misses lie in the back end. Figures below name their run
-(`runs/`) and commit. The block is flat, so no timing across levels
-applies.
+The block is **not signed off**. The RTL is frozen at commit 166aea5, and
+`make signoff` has run from a clean checkout to the ECO'd GDS, the hand-off
+views and a whole sign-off run (run 006, commit e433e8b). Figures below name
+their run (`runs/`) and commit. The block is flat, so no timing across
+levels applies.
 
 Closed:
 
-* Specification, interface, reference model and review table (R1 to R16).
+* Specification, interface, integration notes, reference model and review
+  table (R1 to R16).
 * Full RTL at 6 lanes (the lane count nearest the planned cell count, run
   001), bit-exact against the model in all eight bench runs.
-* Sign-off's function checks at 166aea5: design, bench, coverage (99.7% of
-  lines, 99.3% of branches) and mutants (28 of 30, and 19 of 20 in control
-  logic).
-* Placement within the period with every peak-pipeline stage within 1.5 ns
-  of the slowest (run 003), a routed GDS with no router violations (run
-  004), and an ECO on it (run 005).
-* On run 005, sign-off passes lock, bench, gatesim, size, structure, equiv,
-  rtl, crossings (with the names of commit 8d1d25c), placement, macros,
-  grid, routing, parasitics, corners, constrained, exceptions, sdc, clocks,
-  power (15.4 mW), ir, drc (main rules) and lvs, and the goals.
-* Scan shift simulation through all 8 chains and the four-state simulation
-  of the placed netlist (`make scan-sim four-state`).
+* Sign-off's function checks: design, bench, coverage (99.7% of lines,
+  99.3% of branches) and mutants (28 of 30, and 19 of 20 in control logic).
+* On run 006, sign-off passes bench, gatesim, design, coverage, mutants,
+  size, structure, equiv, rtl, crossings, placement, macros, grid, routing,
+  parasitics, corners, constrained, exceptions, sdc, clocks, power (16.49
+  mW), ir, drc (main rules), lvs and goals. No net breaks an antenna rule,
+  setup is met at +0.109 ns and hold at +0.051 ns in both modes at every
+  corner. Antenna, slack and record failed there only on pending rows that
+  the run showed to be stale, and those rows are gone.
+* The project's own checks in the same run: scan shift through all 8
+  chains, four-state simulation of the RTL and the netlist, floorplan,
+  supply, scan chains, fanout, stage balance and the checks' bad-input
+  tests.
 
-Open, each in `signoff/pending` with its figure:
+Open:
 
-* Hold at the fast corner on six scan-data endpoints, -0.057 ns (run 005).
-* Antenna ratio on two nets that the ECO rerouted (run 005).
-* Electrical limits: SRAM read-data capacitance, five clock buffers driving
-  16 loads, one SRAM input slew (run 005). The committed clock-tree step
-  splits those clock nets, but has not been taken to a routed layout yet.
-* clk_core skew 0.714 ns at the slow corner against 0.6, SRAM clock pins
-  included (run 005).
+* Electrical (run 006): three SRAM read-data pins at up to 75.7 fF against
+  64, one SRAM address input at 0.612 ns against 0.595, and 39 ports with
+  no buffer. The ECO of commit 94c5bdf buffers each of them; its run is not
+  judged yet.
+* clk_core skew, 0.624 ns at the slow corner against 0.6 on the extracted
+  ECO layout of run 006 (`signoff/pending`). The same commit mends the
+  ECO's lift, which skipped the earliest leaves.
 * The cell count, 50,304 logic cells against the planned 31,000; no lane
-  count from 6 to 12 comes nearer (runs 001 and 003).
-* The replica table's bias on the fitted time (R16).
-* `runs/signoff.csv`, which the record check needs, waits for a whole run
-  with `--record` after these misses are mended.
+  count from 6 to 12 comes nearer (runs 001 and 003, `signoff/pending`).
+* The replica table's bias on the fitted time (R16, `signoff/pending`).
+* DRC ran without the kit's extra rules, as a release of over 10,000 cells
+  does, so density was not checked.
 
 RTL freeze is declared at commit 166aea5. The die outline that 53%
 utilization gives at freeze is 2,946.16 by 736.54 um (2,169,965 um2), 4:1,
-with a core of 2,922.72 by 710.64 um, and the floorplan script now builds
-that outline whatever the synthesized area.
+with a core of 2,922.72 by 710.64 um, and the floorplan script builds that
+outline whatever the synthesized area.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Peak-to-timestamp latency | at most 20 cycles | 11 cycles | bench, 166aea5 |
-| Step deadline | at most 24,000 ns | 20,943 ns | bench, 166aea5 |
-| Sustained sample rate | at least 8,000 ksps | 20,560 ksps (burst) | bench, 166aea5 |
+| Peak-to-timestamp latency | at most 20 cycles | 11 cycles | 006, e433e8b |
+| Step deadline | at most 24,000 ns | 20,943 ns | 006, e433e8b |
+| Sustained sample rate | at least 8,000 ksps | 20,560 ksps (burst) | 006, e433e8b |
 | SRAM area | at least 412,000 um2 | 412,060 um2 | 003, 166aea5 |
-| Setup, both modes, every corner | met | +0.163 ns at slow (sign-off) | 005, 166aea5 |
-| Hold, both modes, every corner | met | -0.057 ns at fast (sign-off) | 005, 166aea5 |
-| Skew on clk_core | 0.6 ns | 0.714 ns slow, 0.352 ns fast | 005, 166aea5 |
-| Stage balance | within 1.5 ns | 0.93 ns spread, placed | 003, 166aea5 |
-| Fanout after placement | at most 20 | 8 | 003, 166aea5 |
-| Static IR drop | 3% per rail | 0.05% VDD, 0.08% VSS, fed at every TopMetal1 pin | 005, 166aea5 |
+| Setup, both modes, every corner | met | +0.109 ns at slow (sign-off) | 006, e433e8b |
+| Hold, both modes, every corner | met | +0.051 ns at fast (sign-off) | 006, e433e8b |
+| Skew on clk_core | 0.6 ns | 0.624 ns slow, 0.306 ns fast, extracted | 006, e433e8b |
+| Stage balance | within 1.5 ns | 0.934 ns spread, placed | 006, e433e8b |
+| Fanout after placement | at most 20 | 8 | 006, e433e8b |
+| Static IR drop | 3% per rail | 0.055% VDD, 0.078% VSS, fed at every TopMetal1 strap | 006, e433e8b |
 | Cells | about 31,000 | 50,304 logic cells | 003, 166aea5 |
-| Die | 4:1 at 53% | 2,946.16 x 736.54 um, 53.3% at the floorplan | 003, 166aea5 |
+| Die | 4:1 at 53% | 2,946.16 x 736.54 um, 53.3% at the floorplan | 006, e433e8b |
 
-The IR figure feeds the grid at every one of its TopMetal1 pins, so it is a
-lower bound until the top level gives the real feed points.
+The IR figure feeds the grid at every one of its TopMetal1 straps, so it is
+a lower bound until the top level gives the real feed points.
 
 ## Verification
 
