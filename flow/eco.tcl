@@ -52,10 +52,12 @@ proc cell_states {} {
 # Extraction spreads the tree about twice as wide as the estimates that it was
 # built on, so the leaves are lifted here on extracted arrivals. A leaf whose
 # first register starts more than 0.45 ns before the latest clock pin gets
-# enough buffers in series, at about 0.12 ns each at the slow corner, to come
-# within that, unless that would make its last register the latest.
+# enough buffers in series, at about 0.11 ns each at the slow corner, to come
+# within that, unless that would make its last register the latest. The
+# buffers are as strong as the tree's own, because a weaker one left twelve
+# clock pins over the 150 ps slew limit at the typical corner.
 set lift_window 0.45e-9
-set lift_step 0.12e-9
+set lift_step 0.11e-9
 sta::worst_slack_cmd max
 set register_cells {}
 foreach inst [all_registers -clock clk_core -edge_triggered] {
@@ -182,7 +184,7 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0 && !$electrical_before && !$edit
         lassign $lift count driver
         lassign [$driver getLocation] x y
         for {set step 0} {$step < $count} {incr step} {
-            insert_buffer -net $name -buffer_cell sg13g2_buf_8 -buffer_name clock_eco -net_name clock_eco_net \
+            insert_buffer -net $name -buffer_cell sg13g2_buf_16 -buffer_name clock_eco -net_name clock_eco_net \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
             incr added
         }

@@ -10,8 +10,10 @@ HELP += "  signoff                     the flow to the ECO'd GDS, hand-off views
 .PHONY: signoff signoff-checks
 
 # The floorplan check reads the placed database, since fill and wires on the
-# routed one are outside what it measures.
-signoff-checks: $(FLOW_OUT)/eco.gds flow-checks flow-stages flow-skew flow-skew-final flow-skew-eco flow-tests
+# routed one are outside what it measures. Skew is held on the tree and on
+# the extracted ECO layout, which is the one handed off; the routed layout
+# before the ECO is measured by flow-skew-final alone.
+signoff-checks: $(FLOW_OUT)/eco.gds flow-checks flow-stages flow-skew flow-skew-eco flow-tests
 	CHECK_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/check_supply.tcl
 	CHECK_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/check_scan_chains.tcl
 	CHECK_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/check_fanout.tcl
