@@ -77,5 +77,15 @@ Cell area is OpenROAD's design area, SRAMs included.
      - +0.051 (sign-off)
      - 0
      - 0 (router and sign-off)
-     - 1,278,191 before the ECO
+     - 1,283,509
      - :doc:`006-clean-signoff`
+   * - 007
+     - 94c5bdf
+     - ECO again, and sign-off
+     - +0.114 (sign-off)
+     - 0.000
+     - +0.051 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 1,284,912
+     - :doc:`007-eco-buffers`

@@ -8,7 +8,7 @@ arrival into a result SRAM that software reads over a register port. It is
 hardened as one flat block, `baarn_rtt`, on IHP SG13G2 at 117.5 MHz, with
 five kit SRAMs.
 
-![Routed layout of run 006](runs/figures/final-006.png)
+![Routed and ECO'd layout of run 007](runs/figures/eco-007.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), the
@@ -19,9 +19,9 @@ hand-off views in [doc/integration.rst](doc/integration.rst).
 
 The block is **not signed off**. The RTL is frozen at commit 166aea5, and
 `make signoff` has run from a clean checkout to the ECO'd GDS, the hand-off
-views and a whole sign-off run (run 006, commit e433e8b). Figures below name
-their run (`runs/`) and commit. The block is flat, so no timing across
-levels applies.
+views and a whole sign-off run (run 006, commit e433e8b), then again with
+the ECO of commit 94c5bdf (run 007). Figures below name their run (`runs/`)
+and commit. The block is flat, so no timing across levels applies.
 
 Closed:
 
@@ -31,27 +31,22 @@ Closed:
   001), bit-exact against the model in all eight bench runs.
 * Sign-off's function checks: design, bench, coverage (99.7% of lines,
   99.3% of branches) and mutants (28 of 30, and 19 of 20 in control logic).
-* On run 006, sign-off passes bench, gatesim, design, coverage, mutants,
-  size, structure, equiv, rtl, crossings, placement, macros, grid, routing,
-  parasitics, corners, constrained, exceptions, sdc, clocks, power (16.49
-  mW), ir, drc (main rules), lvs and goals. No net breaks an antenna rule,
-  setup is met at +0.109 ns and hold at +0.051 ns in both modes at every
-  corner. Antenna, slack and record failed there only on pending rows that
-  the run showed to be stale, and those rows are gone.
+* On run 007, sign-off passes 28 checks: lock, design, bench, coverage,
+  mutants, gatesim, size, structure, equiv, rtl, crossings, placement,
+  macros, grid, routing, antenna, parasitics, corners, slack, electrical,
+  constrained, exceptions, sdc, power (16.56 mW), ir, drc (main rules), lvs
+  and goals. Setup is met at +0.114 ns and hold at +0.051 ns in both modes
+  at every corner.
 * The project's own checks in the same run: scan shift through all 8
   chains, four-state simulation of the RTL and the netlist, floorplan,
-  supply, scan chains, fanout, stage balance and the checks' bad-input
-  tests.
+  supply, scan chains, fanout, stage balance, clk_core skew (0.456 ns at the
+  slow corner on the extracted ECO layout) and the checks' bad-input tests.
 
 Open:
 
-* Electrical (run 006): three SRAM read-data pins at up to 75.7 fF against
-  64, one SRAM address input at 0.612 ns against 0.595, and 39 ports with
-  no buffer. The ECO of commit 94c5bdf buffers each of them; its run is not
-  judged yet.
-* clk_core skew, 0.624 ns at the slow corner against 0.6 on the extracted
-  ECO layout of run 006 (`signoff/pending`). The same commit mends the
-  ECO's lift, which skipped the earliest leaves.
+* Sign-off's clock check on run 007: twelve clock pins at up to 190 ps
+  against 150 at the typical corner, behind the ECO's lift buffers. Commit
+  4a1e9c9 lifts with the tree's own buffer size; its run is not judged yet.
 * The cell count, 50,304 logic cells against the planned 31,000; no lane
   count from 6 to 12 comes nearer (runs 001 and 003, `signoff/pending`).
 * The replica table's bias on the fitted time (R16, `signoff/pending`).
@@ -71,9 +66,9 @@ outline whatever the synthesized area.
 | Step deadline | at most 24,000 ns | 20,943 ns | 006, e433e8b |
 | Sustained sample rate | at least 8,000 ksps | 20,560 ksps (burst) | 006, e433e8b |
 | SRAM area | at least 412,000 um2 | 412,060 um2 | 003, 166aea5 |
-| Setup, both modes, every corner | met | +0.109 ns at slow (sign-off) | 006, e433e8b |
-| Hold, both modes, every corner | met | +0.051 ns at fast (sign-off) | 006, e433e8b |
-| Skew on clk_core | 0.6 ns | 0.624 ns slow, 0.306 ns fast, extracted | 006, e433e8b |
+| Setup, both modes, every corner | met | +0.114 ns at slow (sign-off) | 007, 94c5bdf |
+| Hold, both modes, every corner | met | +0.051 ns at fast (sign-off) | 007, 94c5bdf |
+| Skew on clk_core | 0.6 ns | 0.456 ns slow, 0.237 ns fast, extracted ECO layout | 007, 94c5bdf |
 | Stage balance | within 1.5 ns | 0.934 ns spread, placed | 006, e433e8b |
 | Fanout after placement | at most 20 | 8 | 006, e433e8b |
 | Static IR drop | 3% per rail | 0.055% VDD, 0.078% VSS, fed at every TopMetal1 strap | 006, e433e8b |
