@@ -89,3 +89,13 @@ Cell area is OpenROAD's design area, SRAMs included.
      - 0 (router and sign-off)
      - 1,284,912
      - :doc:`007-eco-buffers`
+   * - 008
+     - 4a1e9c9
+     - ECO again, SIGNOFF PASS
+     - +0.114 (sign-off)
+     - 0.000
+     - +0.050 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 1,287,138
+     - :doc:`008-signoff-pass`

@@ -8,7 +8,7 @@ arrival into a result SRAM that software reads over a register port. It is
 hardened as one flat block, `baarn_rtt`, on IHP SG13G2 at 117.5 MHz, with
 five kit SRAMs.
 
-![Routed and ECO'd layout of run 007](runs/figures/eco-007.png)
+![Routed and ECO'd layout of run 008](runs/figures/eco-008.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), the
@@ -17,11 +17,13 @@ hand-off views in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 166aea5, and
-`make signoff` has run from a clean checkout to the ECO'd GDS, the hand-off
-views and a whole sign-off run (run 006, commit e433e8b), then again with
-the ECO of commit 94c5bdf (run 007). Figures below name their run (`runs/`)
-and commit. The block is flat, so no timing across levels applies.
+Sign-off passes. Run 008 (commit 4a1e9c9) gave `SIGNOFF PASS baarn_rtt: 29
+passed` and every script of the project's own passed in the same `make
+signoff`. That run continued the build of run 006, a `make signoff` from a
+clean checkout, through the content stamps, which redid only the ECO and
+what follows it. The RTL is frozen at commit 166aea5. Figures below name
+their run (`runs/`) and commit. The block is flat, so no timing across
+levels applies.
 
 Closed:
 
@@ -29,29 +31,35 @@ Closed:
   table (R1 to R16).
 * Full RTL at 6 lanes (the lane count nearest the planned cell count, run
   001), bit-exact against the model in all eight bench runs.
-* Sign-off's function checks: design, bench, coverage (99.7% of lines,
-  99.3% of branches) and mutants (28 of 30, and 19 of 20 in control logic).
-* On run 007, sign-off passes 28 checks: lock, design, bench, coverage,
-  mutants, gatesim, size, structure, equiv, rtl, crossings, placement,
-  macros, grid, routing, antenna, parasitics, corners, slack, electrical,
-  constrained, exceptions, sdc, power (16.56 mW), ir, drc (main rules), lvs
-  and goals. Setup is met at +0.114 ns and hold at +0.051 ns in both modes
-  at every corner.
+* Sign-off on run 008, every check that applies: lock, design, bench,
+  coverage, mutants, gatesim, size, structure, equiv, rtl, crossings,
+  placement, macros, grid, routing, antenna, parasitics, corners, slack,
+  clocks, electrical, constrained, exceptions, sdc, power (16.67 mW), ir,
+  drc (main rules), lvs and goals. Setup is met at +0.114 ns and hold at
+  +0.050 ns in both modes at every corner.
 * The project's own checks in the same run: scan shift through all 8
   chains, four-state simulation of the RTL and the netlist, floorplan,
-  supply, scan chains, fanout, stage balance, clk_core skew (0.456 ns at the
+  supply, scan chains, fanout, stage balance, clk_core skew (0.444 ns at the
   slow corner on the extracted ECO layout) and the checks' bad-input tests.
+* Hand-off views from `make handoff`: GDS, LEF, Liberty at the slow and fast
+  corners, netlist, SPEF, SDC by mode and the pin order
+  ([doc/integration.rst](doc/integration.rst)).
 
-Open:
+Open, in `signoff/pending`:
 
-* Sign-off's clock check on run 007: twelve clock pins at up to 190 ps
-  against 150 at the typical corner, behind the ECO's lift buffers. Commit
-  4a1e9c9 lifts with the tree's own buffer size; its run is not judged yet.
 * The cell count, 50,304 logic cells against the planned 31,000; no lane
-  count from 6 to 12 comes nearer (runs 001 and 003, `signoff/pending`).
-* The replica table's bias on the fitted time (R16, `signoff/pending`).
+  count from 6 to 12 comes nearer (runs 001 and 003).
+* The replica table's bias on the fitted time (R16); changing the table is
+  an RTL change after freeze and has not been made.
+
+Not checked:
+
 * DRC ran without the kit's extra rules, as a release of over 10,000 cells
   does, so density was not checked.
+* The IR figure feeds the grid at every TopMetal1 strap, so it is a lower
+  bound until the top level gives the real feed points.
+* A `make signoff` from an empty build folder at commit 4a1e9c9 in one
+  piece (about two and a half hours at 8 threads) has not been run.
 
 RTL freeze is declared at commit 166aea5. The die outline that 53%
 utilization gives at freeze is 2,946.16 by 736.54 um (2,169,965 um2), 4:1,
@@ -62,21 +70,19 @@ outline whatever the synthesized area.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Peak-to-timestamp latency | at most 20 cycles | 11 cycles | 006, e433e8b |
-| Step deadline | at most 24,000 ns | 20,943 ns | 006, e433e8b |
-| Sustained sample rate | at least 8,000 ksps | 20,560 ksps (burst) | 006, e433e8b |
+| Peak-to-timestamp latency | at most 20 cycles | 11 cycles | 008, 4a1e9c9 |
+| Step deadline | at most 24,000 ns | 20,943 ns | 008, 4a1e9c9 |
+| Sustained sample rate | at least 8,000 ksps | 20,560 ksps (burst) | 008, 4a1e9c9 |
 | SRAM area | at least 412,000 um2 | 412,060 um2 | 003, 166aea5 |
-| Setup, both modes, every corner | met | +0.114 ns at slow (sign-off) | 007, 94c5bdf |
-| Hold, both modes, every corner | met | +0.051 ns at fast (sign-off) | 007, 94c5bdf |
-| Skew on clk_core | 0.6 ns | 0.456 ns slow, 0.237 ns fast, extracted ECO layout | 007, 94c5bdf |
-| Stage balance | within 1.5 ns | 0.934 ns spread, placed | 006, e433e8b |
-| Fanout after placement | at most 20 | 8 | 006, e433e8b |
-| Static IR drop | 3% per rail | 0.055% VDD, 0.078% VSS, fed at every TopMetal1 strap | 006, e433e8b |
+| Setup, both modes, every corner | met | +0.114 ns at slow (sign-off) | 008, 4a1e9c9 |
+| Hold, both modes, every corner | met | +0.050 ns at fast (sign-off) | 008, 4a1e9c9 |
+| Port budgets | modem in 40%, ready, done and interrupt out 45%, register port 50% | set in the SDC of both modes and met within the slack above (sign-off sdc and slack) | 008, 4a1e9c9 |
+| Skew on clk_core | 0.6 ns | 0.444 ns slow, 0.235 ns fast, extracted ECO layout | 008, 4a1e9c9 |
+| Stage balance | within 1.5 ns | 0.934 ns spread, placed | 008, 4a1e9c9 |
+| Fanout after placement | at most 20 | 8 | 008, 4a1e9c9 |
+| Static IR drop | 3% per rail | 0.055% VDD, 0.078% VSS, fed at every TopMetal1 strap | 008, 4a1e9c9 |
 | Cells | about 31,000 | 50,304 logic cells | 003, 166aea5 |
-| Die | 4:1 at 53% | 2,946.16 x 736.54 um, 53.3% at the floorplan | 006, e433e8b |
-
-The IR figure feeds the grid at every one of its TopMetal1 straps, so it is
-a lower bound until the top level gives the real feed points.
+| Die | 4:1 at 53% | 2,946.16 x 736.54 um, 53.3% at the floorplan | 008, 4a1e9c9 |
 
 ## Verification
 
