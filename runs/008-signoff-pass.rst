@@ -74,3 +74,10 @@ layout, and the 15 bad-input tests of the flow checks.
 The skew of the routed layout before the ECO, 0.623 ns at the slow corner,
 is reported by ``make flow-skew-final`` and is not held to the limit, since
 the ECO's layout is the one handed off.
+
+``flow/drt.tcl`` reroutes after antenna repair whenever ``repair_antennas``
+returns true, and it returns true with nothing to repair. On this design the
+check found four violations first, so the second detailed route did real
+work. With a clean first route it would be a wasted pass of several
+minutes. The script was left as it is, because a change would redo detailed
+routing for the recorded run.
