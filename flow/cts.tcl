@@ -51,11 +51,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Delay the early leaves of clk_core
-# The builder balances the gated branches only coarsely, and the lanes arrive
-# 0.4 ns before the rest at the slow corner. Each round puts a buffer behind
-# every leaf that drives only registers and starts more than 0.3 ns before
-# the latest register, until none does. Extraction spreads the tree 0.25 ns
-# wider than this estimate, hence the limit well under 0.6 ns.
+# The builder balances the gated branches only coarsely, and its leaves
+# spread by more than 0.6 ns at the slow corner. Each round puts a buffer
+# behind every leaf that drives only registers and starts more than 0.3 ns
+# before the latest register, until none does. The limit stays well under
+# 0.6 ns because extraction still differs from this estimate by about 0.1 ns
+# from leaf to leaf. -balance_levels built the same tree and is not used.
 set register_cells {}
 foreach inst [all_registers -clock clk_core -edge_triggered] {
     dict set register_cells [[sta::sta_to_db_inst $inst] getName] 1

@@ -12,10 +12,14 @@ detailed_route -output_drc $reports/drt_violations.rpt \
     -drc_report_iter_step 10 -verbose 1
 
 # Repair antennas that the wires still break, once
-check_antennas -report_file $reports/drt_antennas.txt
-if {[repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} {
+# check_antennas counts the violating nets. repair_antennas returns true
+# even with nothing to repair, so its result cannot decide the reroute.
+if {[check_antennas -report_file $reports/drt_antennas.txt]} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     detailed_route -output_drc $reports/drt_violations.rpt -verbose 1
     check_antennas -report_file $reports/drt_antennas.txt
+} else {
+    puts "drt: no antenna violations after the first route"
 }
 
 # Fill the rows with plain filler cells

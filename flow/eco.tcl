@@ -49,8 +49,9 @@ proc cell_states {} {
 }
 
 # Find the clk_core leaves that start too early
-# Extraction spreads the tree about twice as wide as the estimates that it was
-# built on, so the leaves are lifted here on extracted arrivals. A leaf whose
+# The tree is balanced in the clock-tree stage on estimates that differ from
+# extraction by about 0.1 ns from leaf to leaf, and this trims what is left on
+# extracted arrivals. A leaf whose
 # first register starts more than 0.45 ns before the latest clock pin gets
 # enough buffers in series, at about 0.11 ns each at the slow corner, to come
 # within that, unless that would make its last register the latest. The
@@ -104,10 +105,10 @@ set skew_before [expr {($latest - $earliest) * 1e9}]
 puts [format "eco: clk_core arrivals spread %.3f ns at slow, %d leaves to lift" $skew_before [dict size $lifts]]
 
 # Find the SRAM outputs over their load
-# Long read-data wires on Metal5 extract above the estimate that global
-# routing repaired on. An output whose extracted load passes 50 fF, which
-# sign-off's 12% more capacitance at the slow corner brings near the 64 fF
-# limit, gets a buffer beside its pin.
+# Placement puts each output's gates against its pin, so this is a guard. An
+# output whose extracted load passes 50 fF, which sign-off's 12% more
+# capacitance at the slow corner brings near the 64 fF limit, gets a buffer
+# beside its pin.
 set sram_outputs {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -146,9 +147,10 @@ foreach line [split $slew_report "\n"] {
 puts "eco: [dict size $sram_inputs] SRAM inputs over 0.5 ns"
 
 # Find the signal ports that meet logic directly
-# Sign-off wants a buffer or pad at every port that switches. A port whose
-# net reaches anything but a buffer, delay or antenna cell gets a buffer
-# just inside the core edge.
+# Sign-off wants a buffer or pad at every port that switches. Placement
+# buffers every port, so this is a guard against a repair that removed one.
+# A port whose net reaches anything but a buffer, delay or antenna cell gets
+# a buffer just inside the core edge.
 set core [$block getCoreArea]
 set margin [expr {2 * [$block getDbUnitsPerMicron]}]
 set bare_ports {}

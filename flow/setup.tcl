@@ -47,6 +47,15 @@ proc read_constraints {} {
     # 0.156 fF/um on Metal5, against 0.086 in the platform's table, and long
     # SRAM read-data wires on Metal5 then broke the 64 fF pin limit unseen.
     set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.56E-04
+
+    # Time clock wires as the router lays the long ones
+    # The platform's clock wire (2.49 ohm and 0.145 fF per um) is a lower-layer
+    # figure. Clock nets over 400 um, which set the branches' latency here, run
+    # on Metal4 and Metal5 and extract at 1.19 ohm and 0.137 fF per um (run
+    # 006). With the platform figure the builder saw the long lane branches
+    # 0.2 to 0.4 ns late, delayed the short ones to match, and the extracted
+    # tree spread 0.65 ns with the lanes earliest.
+    set_wire_rc -clock -resistance 1.19E-03 -capacitance 1.37E-04
 }
 
 # Save the stage database
