@@ -5,14 +5,9 @@ HELP += "  ci                          the README's test command: function sign-
 
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci signoff-function ci-stage-report
+.PHONY: ci signoff-function
 
 signoff-function:
 	signoff run signoff/baarn_rtt.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function -j $(THREADS)
 
-# Record the stage balance without failing on it, since that target is still open
-ci-stage-report:
-	$(MAKE) $(STAGE_REPORT)
-	-python3 scripts/check_stages.py $(STAGE_REPORT)
-
-ci: signoff-function flow-checks ci-stage-report signoff-early
+ci: signoff-function flow-checks flow-stages signoff-early

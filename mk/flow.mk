@@ -101,7 +101,13 @@ flow-checks: flow-reports
 	CHECK_DB=$(PLACED_DB) $(OPENROAD) scripts/check_scan_chains.tcl
 	CHECK_DB=$(PLACED_DB) $(OPENROAD) scripts/check_fanout.tcl
 
-flow: flow-checks flow-picture $(STAGE_REPORT)
+# SRAM read-data loads and slack on the placed design
+SRAM_REPORT := $(FLOW_OUT)/reports/sram_paths_place.txt
+
+$(SRAM_REPORT): $(FLOW_OUT)/reports.stamp scripts/sram_paths.tcl
+	CHECK_DB=$(PLACED_DB) FLOW_SDC=sdc/func.sdc FLOW_CORNERS=slow SRAM_REPORT=$@ $(OPENROAD) scripts/sram_paths.tcl
+
+flow: flow-checks flow-picture $(STAGE_REPORT) $(SRAM_REPORT)
 
 flow-stages: $(STAGE_REPORT)
 	python3 scripts/check_stages.py $(STAGE_REPORT)

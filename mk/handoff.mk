@@ -8,9 +8,10 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/baarn_rtt,.gds .v .spef .lef _pins.txt) 
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/baarn_rtt_$(mode).sdc)
 
 HELP += "  handoff                     GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC by mode and pin order of eco.odb" \
-        "  flow-skew-eco               clk_core skew on the extracted ECO layout, checked against $(SKEW_LIMIT_NS) ns"
+        "  flow-skew-eco               clk_core skew on the extracted ECO layout, checked against $(SKEW_LIMIT_NS) ns" \
+        "  flow-stages-eco             stage balance on the extracted ECO layout at the slow corner"
 
-.PHONY: handoff flow-skew-eco
+.PHONY: handoff flow-skew-eco flow-stages-eco
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -39,3 +40,14 @@ $(FLOW_OUT)/reports/clock_skew_eco_extracted.txt: $(FLOW_OUT)/eco.odb $(HANDOFF)
 
 flow-skew-eco: $(FLOW_OUT)/reports/clock_skew_eco_extracted.txt
 	python3 scripts/check_clock_skew.py $< $(SKEW_LIMIT_NS)
+
+# Stage balance on the extracted ECO layout
+$(FLOW_OUT)/reports/stage_arrivals_eco.txt: $(FLOW_OUT)/eco.odb $(HANDOFF)/baarn_rtt.spef scripts/stage_arrivals.tcl $(OPENROAD_COMMON) sdc/func.sdc
+	CHECK_DB=$< SPEF=$(HANDOFF)/baarn_rtt.spef FLOW_SDC=sdc/func.sdc FLOW_CORNERS=slow STAGE_REPORT=$@ $(OPENROAD) scripts/stage_arrivals.tcl
+
+flow-stages-eco: $(FLOW_OUT)/reports/stage_arrivals_eco.txt
+	python3 scripts/check_stages.py $<
+
+# SRAM read-data loads and slack on the extracted ECO layout
+$(FLOW_OUT)/reports/sram_paths_eco.txt: $(FLOW_OUT)/eco.odb $(HANDOFF)/baarn_rtt.spef scripts/sram_paths.tcl $(OPENROAD_COMMON) sdc/func.sdc
+	CHECK_DB=$< SPEF=$(HANDOFF)/baarn_rtt.spef FLOW_SDC=sdc/func.sdc FLOW_CORNERS=slow SRAM_REPORT=$@ $(OPENROAD) scripts/sram_paths.tcl

@@ -12,8 +12,11 @@ HELP += "  signoff                     the flow to the ECO'd GDS, hand-off views
 # The floorplan check reads the placed database, since fill and wires on the
 # routed one are outside what it measures. Skew is held on the tree and on
 # the extracted ECO layout, which is the one handed off; the routed layout
-# before the ECO is measured by flow-skew-final alone.
-signoff-checks: $(FLOW_OUT)/eco.gds flow-checks flow-stages flow-skew flow-skew-eco flow-tests
+# before the ECO is measured alone, as are the SRAM read paths. Stage
+# balance is held on the placed design and on the extracted ECO layout.
+SIGNOFF_REPORTS := $(SRAM_REPORT) $(FLOW_OUT)/reports/sram_paths_eco.txt $(FLOW_OUT)/reports/clock_skew_final.txt
+
+signoff-checks: $(FLOW_OUT)/eco.gds flow-checks flow-stages flow-stages-eco flow-skew flow-skew-eco flow-tests $(SIGNOFF_REPORTS)
 	CHECK_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/check_supply.tcl
 	CHECK_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/check_scan_chains.tcl
 	CHECK_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/check_fanout.tcl

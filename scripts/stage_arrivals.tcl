@@ -1,4 +1,4 @@
-# Worst slow-corner arrival at each pipeline stage
+# Worst slow-corner path into each pipeline stage
 # Usage: CHECK_DB=build/flow/place.odb STAGE_REPORT=FILE openroad -exit scripts/stage_arrivals.tcl
 
 foreach name {CHECK_DB STAGE_REPORT PLATFORM_DIR SRAM_DIR FLOW_OUT} {
@@ -6,8 +6,20 @@ foreach name {CHECK_DB STAGE_REPORT PLATFORM_DIR SRAM_DIR FLOW_OUT} {
 }
 source flow/setup.tcl
 read_db $::env(CHECK_DB)
-read_constraints
-estimate_parasitics -placement
+
+# Time a routed layout on its extraction with the built tree
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    if {![file exists $::env(SPEF)]} { error "stage_arrivals: $::env(SPEF) does not exist" }
+    set ::clock_tree_built 1
+    read_constraints
+    read_spef -corner slow $::env(SPEF)
+    set parasitics "extraction $::env(SPEF)"
+} else {
+    read_constraints
+    estimate_parasitics -placement
+    set parasitics "placement"
+}
+puts "stage_arrivals: $::env(CHECK_DB), parasitics from $parasitics"
 
 # Group the data pins of s<N>_ registers by stage
 foreach inst [[ord::get_db_block] getInsts] {
@@ -18,16 +30,44 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {![array size stage_pins]} { error "stage_arrivals: no s<N>_ registers in $::env(CHECK_DB)" }
 
+# Latest slow-corner arrival of the built tree at a clock pin
+proc clock_arrival {pin} {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ slow \S+ \S+ \^ \(clock prop\)} [$path tag]]} continue
+        if {$latest eq "" || [$path arrival] > $latest} { set latest [$path arrival] }
+    }
+    $paths finish
+    if {$latest eq ""} { error "stage_arrivals: [get_full_name $pin] has no slow clock arrival" }
+    return $latest
+}
+
 # Write the worst path into each stage
 set handle [open $::env(STAGE_REPORT) w]
-puts $handle "# stage registers arrival_ns slack_ns endpoint"
+puts $handle "# Written by scripts/stage_arrivals.tcl from $::env(CHECK_DB), parasitics from $parasitics"
+puts $handle "# stage registers path_ns slack_ns endpoint"
 foreach stage [lsort -integer [array names stage_pins]] {
     set ends [find_timing_paths -to $stage_pins($stage) -path_delay max -corner slow -group_path_count 1 -sort_by_slack]
     if {![llength $ends]} { error "stage_arrivals: no timed path reaches stage $stage" }
     set worst [lindex $ends 0]
+
+    # Measure from the launching register's clock pin
+    # With a built tree the path starts at the clock port. Its register is
+    # the last cell that it enters at a CLK pin and leaves at once. Before
+    # the tree the clocks are ideal and the path starts at that pin.
+    set pins [lreverse [[$worst path] pins]]
+    set start ""
+    for {set index 0} {$index < [llength $pins] - 1} {incr index} {
+        set pin [lindex $pins $index]
+        if {[get_name $pin] eq "CLK" && [$pin instance] eq [[lindex $pins $index+1] instance]} { set start $pin }
+    }
+    if {$start eq ""} { error "stage_arrivals: no launching register on the path to stage $stage" }
+    set launch [expr {[info exists ::clock_tree_built] ? [clock_arrival $start] : 0.0}]
     set line [format "s%d %d %.3f %.3f %s" $stage [llength $stage_pins($stage)] \
-        [expr {[$worst data_arrival_time] * 1e9}] [expr {[$worst slack] * 1e9}] [get_full_name [[$worst vertex] pin]]]
+        [expr {([$worst data_arrival_time] - $launch) * 1e9}] [expr {[$worst slack] * 1e9}] [get_full_name [[$worst vertex] pin]]]
     puts $handle $line
-    puts "stage_arrivals: $line"
+    puts "stage_arrivals: $line, from [get_full_name $start]"
 }
 close $handle
