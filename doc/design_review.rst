@@ -141,11 +141,17 @@ A row whose test has not run yet says so.
    * - R16
      - The 4-bit replica table's magnitude varies from 6.4 to 7.6 with
        phase, and the GFSK replica at phase 2 has about 4.5% more energy
-       than the others. The correlation peak is broad, so in 150 random
-       steps of the model every peak fell on t = 2 mod 4, and the fitted
-       time was off by up to 2.1 quarter samples (RMS 1.1, about 34 ns).
+       than the others. The correlation peak is broad, so almost every peak
+       falls on t = 2 mod 4 and the fitted time is pulled toward it.
+       ``make replica-bias`` runs ``model/replica_bias.py`` with seed 1
+       and 2,000 random steps, and gives an RMS error of 1.06 quarter
+       samples (33.1 ns) and a largest error of 2.13 quarter samples
+       (66.5 ns), with 1,999 of the peaks on t = 2 mod 4.
      - costs accuracy
-     - Open. A table chosen for equal magnitude halved the error in the
-       model (RMS 0.58, largest 1.26) but did not remove the bias. The
-       table and the fit need a study of their own before a change.
-     - model experiment only; no test holds the accuracy yet
+     - Open. Accuracy is not a target of the specification, so this is an
+       open finding rather than a sign-off item. A table chosen for equal
+       magnitude halved the error in the model (RMS 0.58, largest 1.26) but
+       did not remove the bias. The table change is left for a functional
+       ECO after the release.
+     - ``make replica-bias``, outside CI. It measures the error, and no
+       test holds a limit on it.

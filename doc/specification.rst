@@ -420,6 +420,12 @@ Every lane count gives more than the plan's estimate, and 6 lanes comes
 nearest. Below 8 lanes the tap selects and the second spine phase make each
 lane larger. The counts and their run are recorded in ``runs/``.
 
+The planned size is therefore 50,304 logic cells, the count at the built 6
+lanes after the timing fixes of run 003, where the requirements estimated
+about 31,000 cells. Another lane count in the range would only raise it, to
+54,579, 59,577 and 80,679 cells at 7, 8 and 12 lanes in the counts above. No
+unit is padded or cut to reach a size.
+
 Memories
 --------
 

@@ -5,9 +5,12 @@ PYTHON ?= python3
 HELP += "  tables                      regenerate rtl/rtt_tables.svh and model/rtt_tables.py" \
         "  cases                       regenerate tests/cases from the model" \
         "  model-test                  model checks, case replay and a bad-input run of cases-check" \
-        "  cases-check                 fail if the committed tables or cases differ from a fresh run"
+        "  cases-check                 fail if the committed tables or cases differ from a fresh run" \
+        "  replica-bias                fitted-time error over random model steps (REPLICA_BIAS_ARGS)"
 
-.PHONY: tables cases model-test cases-check
+REPLICA_BIAS_ARGS ?=
+
+.PHONY: tables cases model-test cases-check replica-bias
 
 tables:
 	$(PYTHON) model/gen_tables.py
@@ -22,3 +25,6 @@ model-test:
 
 cases-check:
 	$(PYTHON) model/check_generated.py --work build/model/check
+
+replica-bias:
+	$(PYTHON) model/replica_bias.py $(REPLICA_BIAS_ARGS)

@@ -57,7 +57,7 @@ func mode, slow corner, before timing repair:
    * - placed cells
      - 57,237
      - 58,270
-   * - cell area (um2)
+   * - standard-cell area (um2)
      - 738,107
      - 757,193
 

@@ -4,7 +4,9 @@ Runs
 One row per run that decided something. Setup slack is the worst func-mode
 path at the slow corner (1.08 V, 125 C, 5% OCV), hold the worst at the fast
 corner, both from the flow's own reports unless the row says sign-off.
-Cell area is OpenROAD's design area, SRAMs included.
+Cell area is the area of the standard cells and the five SRAMs together,
+which is OpenROAD's design area. For the placement rows it is the
+placement report's standard-cell area plus the 412,060 um2 of the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +39,7 @@ Cell area is OpenROAD's design area, SRAMs included.
      - -0.162
      - not routed
      - not routed
-     - 738,107
+     - 1,150,167
      - :doc:`002-first-placement`
    * - 003
      - 166aea5
@@ -47,7 +49,7 @@ Cell area is OpenROAD's design area, SRAMs included.
      - -0.173
      - not routed
      - not routed
-     - 757,193
+     - 1,169,253
      - :doc:`003-rtl-timing`
    * - 004
      - 166aea5
