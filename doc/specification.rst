@@ -511,6 +511,14 @@ registers under the replica and result SRAMs. At 6 lanes every lane takes
 every tap, so the lanes are left to placement rather than held in lag
 order.
 
+The placement script finds the gates that each SRAM output drives and puts
+them in the row just below the pin, and the read-data registers that they
+feed one row further down. A register that takes a bank pair's read data
+(``derot_in_i``, ``derot_in_q`` and the replica ``word``) sits halfway between
+the two pins, and ``read_hold`` sits under the result SRAM. These cells stay
+fixed through global placement. Every signal port gets a buffer before
+timing-driven placement, so that repair and the clock tree see it.
+
 .. list-table::
    :header-rows: 1
 
@@ -537,11 +545,15 @@ Both clocks enter on the south edge, ``clk_core`` at the middle so that its
 tree is rooted centrally. The trees are built within the kit's fanout limit
 of 8, with the SRAM clock pins balanced against the flops. The skew target
 on ``clk_core`` is 0.6 ns, measured by ``scripts/clock_skew.tcl`` at each
-corner. Extraction spreads the tree wider than the estimates that it is
-built on, so the ECO stage measures the arrivals again on the extracted
-layout and puts buffers behind the leaves that start more than 0.45 ns
-before the latest clock pin. The clock gates are ``sg13g2_slgcp_1``, one per enable that Yosys
-finds plus one per lane, and the tree builder buffers behind them.
+corner. The long clock nets of this block route on Metal4 and Metal5, so the
+flow times clock wires at 1.19 ohm and 0.137 fF per um, the extracted figure
+of clock nets over 400 um, in place of the platform's lower-layer figure.
+The clock-tree stage then puts buffers behind every leaf that starts more
+than 0.3 ns before the latest clock pin. The ECO stage measures the
+arrivals again on the extracted layout and trims any leaf that still starts
+more than 0.45 ns early. The clock gates are ``sg13g2_slgcp_1``, one per
+enable that Yosys finds plus one per lane, and the tree builder buffers
+behind them.
 
 Modes and test
 --------------

@@ -171,7 +171,8 @@ foreach bterm [$block getBTerms] {
 puts "eco: [dict size $bare_ports] ports without a buffer"
 
 set edits [expr {[dict size $lifts] + [dict size $sram_outputs] + [dict size $sram_inputs] + [dict size $bare_ports]}]
-if {$setup_before >= 0.0 && $hold_before >= 0.0 && !$electrical_before && !$edits} {
+set setup_margin 0.15e-9
+if {$setup_before >= $setup_margin && $hold_before >= 0.0 && !$electrical_before && !$edits} {
     puts "eco: nothing fails, the routed database is kept as it is"
 } else {
     # Repair on the routed design
@@ -217,8 +218,11 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0 && !$electrical_before && !$edit
 
     repair_design
     # Hold gets 0.1 ns, because the reroute below moves the touched nets and
-    # 0.03 ns left six scan-data endpoints 0.06 ns short at sign-off.
-    repair_timing -setup_margin 0.02 -hold_margin 0.1 -max_utilization 70
+    # 0.03 ns left six scan-data endpoints 0.06 ns short at sign-off. Setup
+    # gets 0.15 ns, because sign-off times the slow corner with 12% more
+    # capacitance than this extraction, and a margin of 0.02 ns left four
+    # SRAM read paths 0.057 ns short there.
+    repair_timing -setup_margin [expr {$setup_margin * 1e9}] -hold_margin 0.1 -max_utilization 70
 
     # Legalize only the new and resized cells
     set locked {}
