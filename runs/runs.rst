@@ -101,3 +101,13 @@ placement report's standard-cell area plus the 412,060 um2 of the SRAMs.
      - 0 (router and sign-off)
      - 1,287,138
      - :doc:`008-signoff-pass`
+   * - 009
+     - 4d470e6
+     - make signoff from an empty build, sign-off fails on slack
+     - -0.057 (sign-off)
+     - -0.115 (sign-off)
+     - +0.061 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 1,273,610 before the ECO
+     - :doc:`009-closure-at-cause`
