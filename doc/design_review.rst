@@ -94,7 +94,7 @@ A row whose test has not run yet says so.
        pins, and the squares are split as reduction and final add.
      - stage-balance script on placed timing, which passes in run 003
        (0.93 ns spread), and in ``make signoff`` on the placed design and
-       the extracted ECO layout, which pass in run 009 (1.085 and 1.045 ns)
+       the extracted ECO layout, which pass in run 009 (1.085 and 1.067 ns)
    * - R11
      - With 492,000 um2 of cells the 4:1 core at 53% is narrower than the
        SRAM row with 40 um channels.

@@ -173,7 +173,7 @@ What the ECO did:
      - 969
 
 Stage balance: 1.085 ns between the fastest and slowest stage on the placed
-design, and 1.045 ns on the extracted ECO layout (run 008's ECO layout,
+design, and 1.067 ns on the extracted ECO layout (run 008's ECO layout,
 measured with the same script: 0.892 ns).
 
 Sign-off

@@ -111,3 +111,13 @@ placement report's standard-cell area plus the 412,060 um2 of the SRAMs.
      - 0 (router and sign-off)
      - 1,273,610 before the ECO
      - :doc:`009-closure-at-cause`
+   * - 010
+     - dd85d8d
+     - make signoff from an empty build, SIGNOFF PASS
+     - +0.050 (sign-off)
+     - 0.000
+     - +0.061 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 1,273,610 before the ECO
+     - :doc:`010-signoff-from-empty`

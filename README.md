@@ -8,7 +8,7 @@ arrival into a result SRAM that software reads over a register port. It is
 hardened as one flat block, `baarn_rtt`, on IHP SG13G2 at 117.5 MHz, with
 five kit SRAMs.
 
-![Routed and ECO'd layout of run 009](runs/figures/eco-009.png)
+![Routed and ECO'd layout of run 010](runs/figures/eco-010.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), the
@@ -17,17 +17,11 @@ hand-off views in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Not signed off yet from an empty build. Run 009 (commit 4d470e6), a `make
-signoff` from an empty build folder in one piece, gave `SIGNOFF FAIL
-baarn_rtt (not signed off): 28 passed; failed: slack`, with four SRAM read
-paths 0.057 ns short of setup at the slow corner. Every script of the
-project's own passed in that run. Commit dd85d8d has the ECO repair setup
-to 0.15 ns on the flow's extraction, and its run from an empty build is run
-010. Run 008 (commit 4a1e9c9) gave `SIGNOFF PASS` on a build continued from
-run 006 through the content stamps, with an ECO that did work that now
-belongs to placement and the clock tree. The RTL is frozen at commit
-166aea5. Figures below name their run (`runs/`) and commit. The block is
-flat, so no timing across levels applies.
+Signed off. Run 010 (commit dd85d8d), a `make signoff` from an empty build
+folder in one piece, gave `SIGNOFF PASS baarn_rtt: 29 passed`, and every
+script of the project's own passed in the same run. The RTL is frozen at
+commit 166aea5. Figures below name their run (`runs/`) and commit. The
+block is flat, so no timing across levels applies.
 
 Closed:
 
@@ -35,16 +29,19 @@ Closed:
   table (R1 to R16).
 * Full RTL at 6 lanes (the lane count nearest the planned size, run 001),
   bit-exact against the model in all eight bench runs.
-* Each kind of ECO edit of runs 005 to 008 is now made in its own stage
-  (run 009): placement buffers every port and fixes each SRAM's read-data
-  gates and registers against its pins, and the clock tree is built on a
-  clock wire RC taken from extraction. The ECO of run 009 lifted no clock
-  leaf and buffered no port or SRAM pin.
-* Sign-off of run 009, every check but slack: lock, design, bench,
+* Each kind of ECO edit of runs 005 to 008 is made in its own stage (runs
+  009 and 010): placement buffers every port and fixes each SRAM's
+  read-data gates and registers against its pins, and the clock tree is
+  built on a clock wire RC taken from extraction. The ECO lifts no clock
+  leaf and buffers no port or SRAM pin. It sizes up 10 gates and adds 8
+  hold buffers.
+* Sign-off on run 010, every check that applies: lock, design, bench,
   coverage, mutants, gatesim, size, structure, equiv, rtl, crossings,
-  placement, macros, grid, routing, antenna, parasitics, corners, clocks,
-  electrical, constrained, exceptions, sdc, power (16.56 mW), ir, drc
-  (main rules), lvs and goals.
+  placement, macros, grid, routing, antenna, parasitics, corners, slack,
+  clocks, electrical, constrained, exceptions, sdc, power (16.56 mW), ir,
+  drc (main rules), lvs and goals. Setup is met at +0.050 ns and hold at
+  +0.061 ns in both modes at every corner. `runs/signoff.csv` is from this
+  run.
 * The project's own checks in the same run: scan shift through all 8
   chains, four-state simulation of the RTL and the netlist, floorplan,
   supply, scan chains, fanout, stage balance on the placed design and on
@@ -53,14 +50,9 @@ Closed:
 * Hand-off views from `make handoff`: GDS, LEF, Liberty at the slow and fast
   corners, netlist, SPEF, SDC by mode and the pin order
   ([doc/integration.rst](doc/integration.rst)).
-
-Open:
-
-* Setup in run 009: -0.057 ns on four paths from replica bank 0 to the
-  replica word register (runs/009). The fix is in commit dd85d8d.
-* `signoff/pending` is empty. The planned size is now the 50,304 logic
-  cells of the built 6 lanes, beside the requirements' estimate of about
-  31,000 ([doc/specification.rst](doc/specification.rst)).
+* `signoff/pending` is empty. The planned size is the 50,304 logic cells of
+  the built 6 lanes, beside the requirements' estimate of about 31,000
+  ([doc/specification.rst](doc/specification.rst)).
 
 Known weaknesses:
 
@@ -73,7 +65,9 @@ Known weaknesses:
   from register to register (standard deviation), and by 0.2 ns on the
   leaves of the replica word register.
 * The read-data gates under the pins of a bank pair drive the half span to
-  the shared register, and only a repair sizes them.
+  the shared register, and only the ECO sizes them. The worst read path,
+  from capture bank 0, has +0.109 ns on the extracted ECO layout after the
+  ECO, short of its 0.15 ns repair margin.
 
 Not checked:
 
@@ -91,19 +85,19 @@ outline whatever the synthesized area.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Peak-to-timestamp latency | at most 20 cycles | 11 cycles | 009, 4d470e6 |
-| Step deadline | at most 24,000 ns | 20,943 ns | 009, 4d470e6 |
-| Sustained sample rate | at least 8,000 ksps | 20,560 ksps (burst) | 009, 4d470e6 |
-| SRAM area | at least 412,000 um2 | 412,060 um2 | 009, 4d470e6 |
-| Setup, both modes, every corner | met | not met: -0.057 ns at slow, 4 endpoints (sign-off) | 009, 4d470e6 |
-| Hold, both modes, every corner | met | +0.061 ns (sign-off) | 009, 4d470e6 |
-| Port budgets | modem in 40%, ready, done and interrupt out 45%, register port 50% | set in the SDC of both modes (sign-off sdc); met wherever setup is | 009, 4d470e6 |
-| Skew on clk_core | 0.6 ns | 0.428 ns slow, 0.199 ns fast, extracted ECO layout | 009, 4d470e6 |
-| Stage balance | within 1.5 ns | 1.085 ns placed, 1.045 ns extracted ECO layout | 009, 4d470e6 |
-| Fanout after placement | at most 20 | 8 | 009, 4d470e6 |
-| Static IR drop | 3% per rail | 0.055% VDD, 0.055% VSS, fed at every TopMetal1 strap | 009, 4d470e6 |
-| Cells | about 31,000 (estimate); planned size 50,304 | 50,288 logic cells (sign-off size) | 009, 4d470e6 |
-| Die | 4:1 at 53%, at most 2,170,000 um2 | 2,946.16 x 736.54 um (2,169,965 um2), 53.3% at the floorplan | 009, 4d470e6 |
+| Peak-to-timestamp latency | at most 20 cycles | 11 cycles | 010, dd85d8d |
+| Step deadline | at most 24,000 ns | 20,943 ns | 010, dd85d8d |
+| Sustained sample rate | at least 8,000 ksps | 20,560 ksps (burst) | 010, dd85d8d |
+| SRAM area | at least 412,000 um2 | 412,060 um2 | 010, dd85d8d |
+| Setup, both modes, every corner | met | +0.050 ns at slow (sign-off) | 010, dd85d8d |
+| Hold, both modes, every corner | met | +0.061 ns (sign-off) | 010, dd85d8d |
+| Port budgets | modem in 40%, ready, done and interrupt out 45%, register port 50% | set in the SDC of both modes and met within the slack above (sign-off sdc and slack) | 010, dd85d8d |
+| Skew on clk_core | 0.6 ns | 0.428 ns slow, 0.200 ns fast, extracted ECO layout | 010, dd85d8d |
+| Stage balance | within 1.5 ns | 1.085 ns placed, 1.067 ns extracted ECO layout | 010, dd85d8d |
+| Fanout after placement | at most 20 | 8 | 010, dd85d8d |
+| Static IR drop | 3% per rail | 0.055% VDD, 0.055% VSS, fed at every TopMetal1 strap | 010, dd85d8d |
+| Cells | about 31,000 (estimate); planned size 50,304 | 50,288 logic cells (sign-off size) | 010, dd85d8d |
+| Die | 4:1 at 53%, at most 2,170,000 um2 | 2,946.16 x 736.54 um (2,169,965 um2), 53.3% at the floorplan | 010, dd85d8d |
 
 ## Verification
 
