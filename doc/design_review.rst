@@ -120,7 +120,7 @@ A row whose test has not run yet says so.
        ``reg_ack`` and ``reg_rdata`` come from flops. An acknowledge in the
        two-edge window belongs to an access performed before the reset.
      - bench run ``resets_core`` passes, and sign-off's crossings check
-       passes on runs 005 to 008
+       passes on runs 005 to 010
    * - R14
      - In back-to-back steps the result reaches the timestamp while the
        next pair is correlated, so it takes that pair's coarse count and

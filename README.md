@@ -137,8 +137,8 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow
-through placement with its checks, and `signoff run --early` on the placed
-database. Other targets:
+through placement with its checks and the stage balance, and `signoff run
+--early` on the placed database. Other targets:
 
 | Target | What it does |
 | --- | --- |
@@ -146,7 +146,9 @@ database. Other targets:
 | `make unit-C unit-D` | unit tests of each RTL unit |
 | `make model-test cases-check` | the model's self-test, and the committed cases against a fresh run |
 | `make synth floorplan pdn place` | the flow up to that stage, each stage saving its database in `build/flow` |
-| `make flow-checks` | floorplan, scan plan, stage balance and fanout checks on the placed design |
+| `make flow-checks` | floorplan, supply, scan plan and fanout checks on the placed design |
+| `make flow-stages flow-stages-eco` | stage balance on the placed design, or on the extracted ECO layout |
+| `make replica-bias` | the fitted time's error over random model steps (review finding R16), outside CI |
 | `make flow-tests` | each flow check run once on a bad input, where it must fail |
 | `make cts grt drt final eco` | the flow from placement through the clock tree, global and detailed routing, the final views and the ECO |
 | `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC by mode and pin order, in `build/flow/handoff` |
