@@ -145,14 +145,15 @@ A row whose test has not run yet says so.
        than the others. The correlation peak is broad, so almost every peak
        falls on t = 2 mod 4 and the fitted time is pulled toward it.
        ``make replica-bias`` runs ``model/replica_bias.py`` with seed 1
-       and 2,000 random steps, and gives an RMS error of 1.06 quarter
-       samples (33.1 ns) and a largest error of 2.13 quarter samples
-       (66.5 ns), with 1,999 of the peaks on t = 2 mod 4.
+       and 2,000 random steps, and gives (run 010) an RMS error of 1.06
+       quarter samples (33.1 ns) and a largest error of 2.13 quarter
+       samples (66.5 ns), with 1,999 of the peaks on t = 2 mod 4.
      - costs accuracy
      - Open. Accuracy is not a target of the specification, so this is an
-       open finding rather than a sign-off item. A table chosen for equal
-       magnitude halved the error in the model (RMS 0.58, largest 1.26) but
-       did not remove the bias. The table change is left for a functional
-       ECO after the release.
+       open finding rather than a sign-off item. An earlier model
+       experiment, not kept in the repository and not repeated, gave a
+       table of equal magnitude half the error (RMS 0.58, largest 1.26)
+       without removing the bias. The table change is left for a
+       functional ECO after the release.
      - ``make replica-bias``, outside CI. It measures the error, and no
        test holds a limit on it.

@@ -101,3 +101,14 @@ checks in both modes, stage balance on the placed design and the extracted
 ECO layout, clk_core skew on the tree and on the extracted ECO layout, and
 the 15 bad-input tests of the flow checks. DRC ran the kit's 590 main rules
 without the extra rules, so density was not checked.
+
+Review finding R16 was measured in the same clone with
+``make replica-bias`` (2,000 random model steps, seed 1, 49 s)::
+
+    replica_bias: RMS error 1.059 quarter samples (33.1 ns)
+    replica_bias: largest error 2.129 quarter samples (66.5 ns)
+    replica_bias: mean error +0.180 quarter samples (+5.6 ns)
+    replica_bias: peaks at t = 2 mod 4 in 1999 of 2000 steps
+
+Accuracy is not a target of the specification, so R16 stays an open
+finding in the review table and is no sign-off item.

@@ -58,7 +58,7 @@ Known weaknesses:
 
 * The replica table biases the fitted time (R16): `make replica-bias` gives
   an RMS error of 1.06 and a largest error of 2.13 quarter samples over
-  2,000 random model steps (seed 1). Accuracy is not a target of the
+  2,000 random model steps (seed 1, run 010). Accuracy is not a target of the
   specification. The table change is left for a functional ECO after the
   release.
 * The clock tree's estimate still differs from extraction by about 0.08 ns
