@@ -27,6 +27,16 @@ if {$step eq "layout"} {
     foreach bterm [$block getBTerms] {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
+                # Skip the stubs that mark each strap's ends on the die edge
+                set inside 0
+                foreach other [$bpin getBoxes] {
+                    if {$other ne $box && [$other getDY] > [$box getDY] &&
+                        [$other xMin] <= [$box xMin] && [$other xMax] >= [$box xMax] &&
+                        [$other yMin] <= [$box yMin] && [$other yMax] >= [$box yMax]} {
+                        set inside 1
+                    }
+                }
+                if {$inside} continue
                 set x [expr {([$box xMin] + [$box xMax]) / 2}]
                 set y [expr {([$box yMin] + [$box yMax]) / 2}]
                 set side [expr {$y > ([$die yMin] + [$die yMax]) / 2 ? "north" : "south"}]

@@ -7,13 +7,16 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/baarn_rtt,.gds .v .spef .lef _pins.txt) 
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/baarn_rtt_$(corner).lib) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/baarn_rtt_$(mode).sdc)
 
-HELP += "  handoff                     GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC by mode and pin order of eco.odb" \
+VIEW_CHECKS := $(addprefix $(FLOW_OUT)/reports/views_,block.txt $(addsuffix .txt,$(HANDOFF_MODES)))
+
+HELP += "  handoff                     GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC by mode and pin order of eco.odb, read back" \
+        "  handoff-tests               show that the view check fails on bad views" \
         "  flow-skew-eco               clk_core skew on the extracted ECO layout, checked against $(SKEW_LIMIT_NS) ns" \
         "  flow-stages-eco             stage balance on the extracted ECO layout at the slow corner"
 
-.PHONY: handoff flow-skew-eco flow-stages-eco
+.PHONY: handoff handoff-tests flow-skew-eco flow-stages-eco
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(VIEW_CHECKS)
 
 $(HANDOFF)/baarn_rtt.gds: $(FLOW_OUT)/eco.gds
 	@mkdir -p $(HANDOFF)
@@ -33,6 +36,18 @@ $(HANDOFF)/baarn_rtt_%.lib: $(HANDOFF)/baarn_rtt.spef flow/handoff.tcl $(OPENROA
 
 $(HANDOFF)/baarn_rtt_%.sdc: $(FLOW_OUT)/eco.odb flow/handoff.tcl $(OPENROAD_COMMON) sdc/%.sdc
 	HANDOFF_STEP=sdc FLOW_SDC=sdc/$*.sdc $(RUN_STAGE) handoff_sdc_$* $(OPENROAD) flow/handoff.tcl
+
+# Read the views back as the top level would, each mode in a session of its own
+$(FLOW_OUT)/reports/views_block.txt: $(HANDOFF_VIEWS) scripts/check_views.tcl rtl/baarn_rtt.sv doc/specification.rst
+	HANDOFF_DIR=$(HANDOFF) VIEW_WORK=$(FLOW_OUT)/views $(RUN_STAGE) views_block $(OPENROAD) scripts/check_views.tcl
+	grep '^check_views' $(FLOW_OUT)/logs/views_block.log >$@
+
+$(FLOW_OUT)/reports/views_%.txt: $(HANDOFF_VIEWS) scripts/check_views.tcl
+	HANDOFF_DIR=$(HANDOFF) VIEW_WORK=$(FLOW_OUT)/views VIEW_MODE=$* $(RUN_STAGE) views_$* $(OPENROAD) scripts/check_views.tcl
+	grep '^check_views' $(FLOW_OUT)/logs/views_$*.log >$@
+
+handoff-tests: $(HANDOFF_VIEWS)
+	FLOW_OUT=$(FLOW_OUT) THREADS=$(THREADS) tests/handoff/run.sh
 
 # Skew on the extracted ECO layout
 $(FLOW_OUT)/reports/clock_skew_eco_extracted.txt: $(FLOW_OUT)/eco.odb $(HANDOFF)/baarn_rtt.spef scripts/clock_skew.tcl $(OPENROAD_COMMON)
