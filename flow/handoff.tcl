@@ -1,5 +1,5 @@
 # Hand-off views of baarn_rtt
-# HANDOFF_STEP picks the view: "layout" writes the SPEF, LEF and pin order,
+# HANDOFF_STEP picks the view: "layout" writes the SPEFs, LEF and pin order,
 # "model" the Liberty model of the corner in FLOW_CORNERS, "sdc" the
 # constraints of the mode in FLOW_SDC.
 source flow/setup.tcl
@@ -16,6 +16,21 @@ if {$step eq "layout"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $handoff/baarn_rtt.spef
+
+    # Write the slow and fast corners' parasitics with the wire capacitance
+    # 12% above and below nominal, which is how sign-off times those corners
+    set handle [open $handoff/baarn_rtt.spef]
+    set spef [read $handle]
+    close $handle
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $scale PF" scaled]} {
+            error "handoff: no *C_UNIT line in the SPEF"
+        }
+        set handle [open $handoff/baarn_rtt_$corner.spef w]
+        puts -nonewline $handle $scaled
+        close $handle
+    }
+    unset spef scaled
 
     # Write the abstract with every layer under the block's signals blocked
     write_abstract_lef -bloat_occupied_layers $handoff/baarn_rtt.lef
@@ -67,7 +82,7 @@ if {$step eq "layout"} {
     set ::clock_tree_built 1
     set ::sdc_model_view 1
     read_constraints
-    read_spef -corner $corner $handoff/baarn_rtt.spef
+    read_spef -corner $corner $handoff/baarn_rtt_$corner.spef
     write_timing_model -library_name baarn_rtt_$corner $handoff/baarn_rtt_$corner.lib
     puts "handoff: wrote $handoff/baarn_rtt_$corner.lib"
 } elseif {$step eq "sdc"} {

@@ -4,12 +4,12 @@ HANDOFF := $(FLOW_OUT)/handoff
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/baarn_rtt,.gds .v .spef .lef _pins.txt) \
-                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/baarn_rtt_$(corner).lib) \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/baarn_rtt_$(corner).lib $(HANDOFF)/baarn_rtt_$(corner).spef) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/baarn_rtt_$(mode).sdc)
 
 VIEW_CHECKS := $(addprefix $(FLOW_OUT)/reports/views_,block.txt $(addsuffix .txt,$(HANDOFF_MODES)))
 
-HELP += "  handoff                     GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC by mode and pin order of eco.odb, read back" \
+HELP += "  handoff                     GDS, LEF, Liberty and SPEF at slow and fast, netlist, SPEF, SDC by mode and pin order of eco.odb, read back" \
         "  handoff-tests               show that the view check fails on bad views" \
         "  flow-skew-eco               clk_core skew on the extracted ECO layout, checked against $(SKEW_LIMIT_NS) ns" \
         "  flow-stages-eco             stage balance on the extracted ECO layout at the slow corner"
@@ -27,11 +27,11 @@ $(HANDOFF)/baarn_rtt.v: $(FLOW_OUT)/eco.odb
 	cp $(FLOW_OUT)/eco.v $@
 
 # Extraction, abstract and pin order
-$(HANDOFF)/baarn_rtt.spef $(HANDOFF)/baarn_rtt.lef $(HANDOFF)/baarn_rtt_pins.txt &: $(FLOW_OUT)/eco.odb flow/handoff.tcl
+$(HANDOFF)/baarn_rtt.spef $(HANDOFF)/baarn_rtt_slow.spef $(HANDOFF)/baarn_rtt_fast.spef $(HANDOFF)/baarn_rtt.lef $(HANDOFF)/baarn_rtt_pins.txt &: $(FLOW_OUT)/eco.odb flow/handoff.tcl
 	HANDOFF_STEP=layout $(RUN_STAGE) handoff_layout $(OPENROAD) flow/handoff.tcl
 
 # One session for each corner, so that no model mixes two corners' delays
-$(HANDOFF)/baarn_rtt_%.lib: $(HANDOFF)/baarn_rtt.spef flow/handoff.tcl $(OPENROAD_COMMON) sdc/func.sdc
+$(HANDOFF)/baarn_rtt_%.lib: $(HANDOFF)/baarn_rtt_%.spef flow/handoff.tcl $(OPENROAD_COMMON) sdc/func.sdc
 	HANDOFF_STEP=model FLOW_CORNERS=$* FLOW_SDC=sdc/func.sdc $(RUN_STAGE) handoff_$* $(OPENROAD) flow/handoff.tcl
 
 $(HANDOFF)/baarn_rtt_%.sdc: $(FLOW_OUT)/eco.odb flow/handoff.tcl $(OPENROAD_COMMON) sdc/%.sdc

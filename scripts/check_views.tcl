@@ -3,7 +3,8 @@
 #
 # Without VIEW_MODE the session reads the LEF, the pin order and both Liberty
 # models, and places the block in a test top level. With VIEW_MODE it reads
-# the netlist and that mode's SDC. The kit's views are the only other input.
+# the netlist, that mode's SDC and the SPEF. The kit's views are the only
+# other input.
 
 set views $::env(HANDOFF_DIR)
 set work $::env(VIEW_WORK)
@@ -51,6 +52,7 @@ if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
     quiet "netlist" [list read_verilog $views/baarn_rtt.v]
     quiet "netlist" [list link_design baarn_rtt]
     quiet "$mode SDC" [list read_sdc $views/baarn_rtt_$mode.sdc]
+    quiet "SPEF" [list read_spef $views/baarn_rtt.spef]
     foreach clock {clk_core clk_reg} {
         set found [get_clocks -quiet $clock]
         if {![llength $found]} {
