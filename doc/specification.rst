@@ -418,7 +418,7 @@ check counts them, buffers and ties aside, from the flow's synthesis script.
 
 Every lane count gives more than the plan's estimate, and 6 lanes comes
 nearest. Below 8 lanes the tap selects and the second spine phase make each
-lane larger. The counts and their run are recorded in ``runs/``.
+lane larger. The counts come from run 001 (``runs/001-sizing.rst``).
 
 The planned size is therefore 50,304 logic cells, the count at the built 6
 lanes after the timing fixes of run 003, where the requirements estimated
@@ -491,9 +491,9 @@ The die is long and narrow, 4:1 east-west, between the modem to the north
 and the application subsystem to the south. The flow sizes it from the
 synthesized cell area after scan plus the 412,060 um2 of SRAMs at 53%
 utilization. The RTL is frozen at commit 166aea5, and the die outline that
-it gives is fixed from then on: 2,946.16 by 736.54 um (2,169,965 um2), with
-a core of 2,922.72 by 710.64 um. After the freeze an RTL change needs a
-reason from a report, a review finding or a failing test.
+it gives in run 003 is fixed from then on: 2,946.16 by 736.54 um (2,169,965
+um2), with a core of 2,922.72 by 710.64 um. After the freeze an RTL change
+needs a reason from a report, a review finding or a failing test.
 
 All five SRAMs stand in one row flush with the north core edge, in R0, so
 their pins face south into the logic: capture banks 0 and 1 at the west,
@@ -547,7 +547,7 @@ of 8, with the SRAM clock pins balanced against the flops. The skew target
 on ``clk_core`` is 0.6 ns, measured by ``scripts/clock_skew.tcl`` at each
 corner. The long clock nets of this block route on Metal4 and Metal5, so the
 flow times clock wires at 1.19 ohm and 0.137 fF per um, the extracted figure
-of clock nets over 400 um, in place of the platform's lower-layer figure.
+of clock nets over 400 um in run 006, in place of the platform's lower-layer figure.
 The clock-tree stage then puts buffers behind every leaf that starts more
 than 0.3 ns before the latest clock pin. The ECO stage measures the
 arrivals again on the extracted layout and trims any leaf that still starts

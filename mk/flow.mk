@@ -6,6 +6,7 @@ FLOW_OUT := $(BUILD)/flow
 CLOCK_PERIOD_PS := 8510
 ABC_SCRIPT := flow/abc.script
 STAGE_TIMEOUT ?= 4h
+SKEW_LIMIT_NS := 0.6
 RTL_LIST ?=
 LANES ?=
 

@@ -2,7 +2,6 @@
 
 # Sign-off's parasitics for the ECO, when named; else the flow's own extraction
 SIGNOFF_PARASITICS ?=
-SKEW_LIMIT_NS := 0.6
 
 HELP += "  cts grt drt final           the flow from placement to that stage (THREADS=$(THREADS))" \
         "  gds                         final.odb, .def, .v, .gds and the layout picture final.png" \

@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_DB := $(FLOW_OUT)/eco.odb
 
 HELP += "  signoff                     the flow to the ECO'd GDS, hand-off views, the project's own checks and the whole sign-off run" \
-        "  signoff-checks              floorplan, supply, scan chain, fanout, constraint, stage and skew checks"
+        "  signoff-checks              floorplan, supply, scan chain, fanout, constraint, stage and skew checks, and the checks' bad-input tests"
 
 .PHONY: signoff signoff-checks
 

@@ -122,7 +122,8 @@ each read as invisible at the ports:
 Further checks of the project's own: `make scan-sim` (all 8 chains),
 `make four-state` (no control output unknown after reset, RTL and netlist),
 `make flow-checks` and `make flow-tests` (each check seen to fail on a bad
-input), and the skew and stage-balance scripts.
+input), the skew and stage-balance scripts, and the hand-off view check
+with `make handoff-tests`.
 
 ## Using the repository
 
@@ -151,7 +152,8 @@ through placement with its checks and the stage balance, and `signoff run
 | `make replica-bias` | the fitted time's error over random model steps (review finding R16), outside CI |
 | `make flow-tests` | each flow check run once on a bad input, where it must fail |
 | `make cts grt drt final eco` | the flow from placement through the clock tree, global and detailed routing, the final views and the ECO |
-| `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC by mode and pin order, in `build/flow/handoff` |
+| `make handoff` | GDS, LEF, Liberty and SPEF at the slow and fast corners, netlist, SPEF, SDC by mode and pin order, in `build/flow/handoff`, then read back as the top level would |
+| `make handoff-tests` | the view check run on five broken views, where it must fail |
 | `make scan-sim four-state` | the scan shift simulation through every chain, and the four-state simulation after reset |
 | `make signoff` | everything above from a clean checkout, the project's own checks, and `signoff run --record` on the ECO'd layout |
 
@@ -168,9 +170,11 @@ repeat exactly.
 | `tests/cases/` | stimulus and expected results written by `model/gen_cases.py` |
 | `tb/` | the self-checking testbench |
 | `tests/unit/` | unit tests of the RTL |
+| `tests/dft/` | the scan shift and four-state benches, and their bad inputs |
+| `tests/flow/`, `tests/handoff/` | bad inputs on which the flow and view checks must fail |
 | `sdc/` | constraints by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | the run table and a record of each run that decided something |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and integration notes |
