@@ -4,13 +4,14 @@ Baarn-RTT integration notes
 ``baarn_rtt`` is delivered as one flat hard block for a single instance per
 chip. It sits between the modem to the north and the application subsystem
 to the south, and it uses Metal1 to TopMetal1. TopMetal2 is left to the top
-level, including over the block.
+level, including over the block. The figures on this page come from run 011
+(``runs/011-release.rst``) unless another run is named.
 
 Views
 -----
 
 ``make handoff`` writes the views of the routed and ECO'd database into
-``build/flow/handoff``. ``make signoff`` builds them too.
+``build/flow/handoff`` and reads them back. ``make signoff`` builds them too.
 
 .. list-table::
    :header-rows: 1
@@ -20,66 +21,290 @@ Views
    * - ``baarn_rtt.gds``
      - layout, kit cells and SRAMs included
    * - ``baarn_rtt.lef``
-     - abstract with the pins, and every layer under the block's own wiring
-       blocked
+     - abstract with the pins, and Metal1 to TopMetal1 blocked over the
+       whole block
    * - ``baarn_rtt_slow.lib``, ``baarn_rtt_fast.lib``
      - timing models in functional mode at the slow (1.08 V, 125 C) and fast
        (1.32 V, -40 C) corners, each written in a session of its own
    * - ``baarn_rtt.v``
      - netlist without filler cells
    * - ``baarn_rtt.spef``
-     - extracted parasitics of the routed block
+     - parasitics extracted from the routed block with the kit's rules
+   * - ``baarn_rtt_slow.spef``, ``baarn_rtt_fast.spef``
+     - the same parasitics with the wire capacitance 12% above and below
+       nominal, as sign-off times the slow and fast corners
    * - ``baarn_rtt_func.sdc``, ``baarn_rtt_shift.sdc``
      - the block's constraints of each mode, written flat
    * - ``baarn_rtt_pins.txt``
-     - pin order by edge, with layer and position
+     - pin order by edge, with direction, layer and position
 
-The timing models leave out the driving cell of the block's inputs, so that
-the top level counts its own drivers. They carry the block's clock insertion
-delay in every arc.
+Each timing model is timed on its own corner's SPEF. The models leave out
+the driving cell of the block's inputs, so that the top level counts its own
+drivers, and they carry the block's clock insertion delay in every arc. They
+describe functional mode only: ``scan_en`` and ``scan_mode`` are held at 0
+there and have no arcs, and the ``scan_in`` and ``scan_out`` arcs are those
+of functional mode.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` ends with ``scripts/check_views.tcl``, which reads the views
+in fresh OpenROAD sessions with nothing but the kit's files beside them, and
+fails on any warning:
+
+* The LEF's pins and ``baarn_rtt_pins.txt`` agree with each other in edge,
+  direction, layer and position, and with the ports of ``rtl/baarn_rtt.sv``.
+  Each pin is on the edge that the specification's pin table gives, in the
+  western half, the middle or the east end where the table says so.
+  ``VDD`` and ``VSS`` are full-height TopMetal1 straps.
+* Each Liberty model reads without a warning and has every RTL port. Both
+  clocks have a clock tree path, every other input except ``scan_en`` and
+  ``scan_mode`` a setup arc, every output a clock-to-output arc, and arcs
+  relate to ``clk_core`` and ``clk_reg``.
+  The fast model's insertion delays must be below the slow model's.
+* The block is placed in a generated top level on the block's own track
+  grid, the router's pin access must find an access point for every pin,
+  and a TopMetal2 grid must land vias on every supply strap.
+* In a session for each mode, the netlist, that mode's SDC and the nominal
+  SPEF load without a warning, and both clocks are defined.
+
+The check does not read the GDS, which sign-off's DRC and LVS cover, nor
+the corner SPEFs. It does not time the models against the layout or compare
+their arc values, apart from the two corners' insertion delays, and it
+routes nothing beyond pin access. ``make handoff-tests`` shows it failing on
+five broken views: a LEF without a pin, a pin moved to the other edge in the
+pin order, a model without a port, a fast model with the slow delays, and an
+SDC that names a missing port.
 
 Outline and pins
 ----------------
 
 The outline is 2,946.16 um wide and 736.54 um high, fixed at RTL freeze.
-Signal pins are on Metal2 and Metal4 at the north and south edges, in the
-order that ``baarn_rtt_pins.txt`` lists from west to east. The modem
-interface is in the western half of the north edge. The register port,
-``rtt_done``, ``rtt_irq``, both clocks, both resets and the scan ports are on
-the south edge, with the register port at the east end and ``clk_core`` at
-the middle.
+Signal pins are at the north and south edges, on Metal2 and, for 22 of the
+``mdm_seq`` pins, Metal4, in the order that ``baarn_rtt_pins.txt`` lists from west
+to east. The file has one line per pin with its edge, name, direction,
+layer and centre in um from the block's origin, and it lists each supply
+strap once, as ``over``.
 
-The supplies ``VDD`` and ``VSS`` are the block's TopMetal1 straps, which run
-the full height of the block. You connect them from TopMetal2. The static
-IR-drop limit of 3% per rail is shared between the block and the top, since
-their drops add. The block's own figure in the README is computed with every
-TopMetal1 strap end fed, so it is a lower bound.
+.. list-table::
+   :header-rows: 1
 
-Timing
+   * - Pins
+     - Edge
+   * - ``mdm_*`` except ``mdm_seq`` and ``mdm_seq_long``
+     - north, in the channel between the two capture SRAMs
+   * - ``mdm_seq``, ``mdm_seq_long``
+     - north, in the channel between capture bank 1 and replica bank 0
+   * - ``clk_core``
+     - south, at the middle
+   * - ``reg_*``, ``clk_reg``, ``rst_reg_n``
+     - south, at the east end
+   * - ``rtt_done``, ``rtt_irq``, ``rst_core_n``, ``scan_*``
+     - south
+
+The block's vertical tracks are on the 0.48 um site grid from its origin, on
+Metal1 to Metal5, and every signal pin lies on one of them. Place the block
+with its origin on your 0.48 um site grid, so that the pins are on your
+tracks too. The LEF blocks Metal1 to TopMetal1 over the whole block,
+including the pins, so each pin is reached in the same layer from outside
+the edge. OpenROAD's pin access finds such an access point for every pin;
+other routers were not tried.
+
+Supplies and IR drop
+--------------------
+
+The supplies ``VDD`` and ``VSS`` are the block's TopMetal1 straps, 4 um wide
+at a 75.6 um pitch, 38 of ``VDD`` and 39 of ``VSS``, which run the full
+height of the block. Connect them from TopMetal2 with TopVia2 anywhere along
+their length. No other layer carries supply pins.
+
+The static IR-drop limit of 3% per rail is shared between the block and the
+top level, since their drops add. The block's own figure is 0.055% on
+``VSS`` and 0.055% on ``VDD`` (0.661 mV), at the typical corner with the
+power of the 8 MS/s workload. Sign-off feeds each rail at all of its
+TopMetal1 strap shapes as ideal sources, so the figure covers the drop from
+the straps down to the cells and leaves about 2.94% to the top level. A top
+grid that meets the straps only at a few points adds drop along the straps,
+which then counts in the top level's share.
+
+Clocks
 ------
 
-The block is timed with the port budgets of the specification: modem inputs
-40% and ``mdm_ready`` 45% of the ``clk_core`` period, the register port 50%
-of the ``clk_reg`` period in each direction, ``rtt_done`` and ``rtt_irq``
-45%. The budgets count from the mean clock arrival inside the block, so the
-top level must balance its clock to the block's insertion delay. Both clocks
-are asynchronous to each other, and the register port crosses between them
-inside the block. The minimum input and output delays are 0 ns.
+Both clocks enter on the south edge and are asynchronous to each other. The
+register port crosses between them inside the block. Insertion delays from
+the timing models, as their minimum and maximum clock tree paths, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow, min
+     - Slow, max
+     - Fast, min
+     - Fast, max
+   * - ``clk_core``
+     - 2.73 ns
+     - 3.12 ns
+     - 1.20 ns
+     - 1.41 ns
+   * - ``clk_reg``
+     - 0.72 ns
+     - 0.79 ns
+     - 0.32 ns
+     - 0.35 ns
+
+Sign-off's mean clock arrival at the registers, which the port budgets
+count from, is 3.23 ns at the slow corner and 1.40 ns at the fast corner on
+``clk_core``, and 0.93 and 0.40 ns on ``clk_reg``. The clock pins have 80 fF (``clk_core``) and 43 fF
+(``clk_reg``) in the models.
+
+Port budgets
+------------
+
+The block is timed with the port budgets of the specification, which count
+from the mean clock arrival at the block's registers. The flat SDC names a
+register clock pin at that arrival as the ``-reference_pin`` of each port
+delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``mdm_*`` inputs
+     - ``clk_core``
+     - 40% (3.40 ns)
+     -
+   * - ``mdm_ready``, ``rtt_done``, ``rtt_irq``
+     - ``clk_core``
+     -
+     - 45% (3.83 ns)
+   * - ``reg_*``
+     - ``clk_reg``
+     - 50% (12.5 ns)
+     - 50% (12.5 ns)
+   * - ``scan_*`` in shift mode
+     - ``clk_core`` at 40 ns, ``scan_out[7]`` ``clk_reg``
+     - 40%
+     - 45%
+
+Minimum input and output delays are 0 ns. Sign-off drives every input from
+``sg13g2_buf_2`` and loads every output with 20 fF. Every port except the two
+clocks has its own buffer inside the block. The resets are bounded by one period of the
+clock they release into and have no hold check, because both are released
+through synchronizers.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - At the ports
+   * - ``rst_core_n`` low
+     - ``mdm_ready``, ``rtt_done`` and ``rtt_irq`` are low, and
+       ``mdm_ready`` stays low after release until software sets ARM.
+       ``reg_ack`` is blocked from two to three ``clk_reg`` edges after
+       ``rst_core_n`` falls. An access requested meanwhile is held and
+       performed once the core leaves reset. Registers and counters return
+       to their reset values, and the SRAM contents are undefined.
+   * - ``rst_reg_n`` low
+     - ``reg_ack`` is low and requests are ignored. An access that the core
+       has already started completes inside the block, and a request cut
+       short by the reset may or may not take effect. The sample port and
+       ``rtt_done`` and ``rtt_irq`` carry on.
+
+A request in the first cycle after either reset ends is performed and
+acknowledged normally, only later. The full rules are in :doc:`interface`.
 
 Scan
 ----
 
-In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25
-MHz from the tester. There are 8 chains of 473 to 477 flops, from
-``scan_in[k]`` to ``scan_out[k]``. Chain 7 ends with the ``clk_reg`` flops
-behind a lockup latch. The chains are stitched by placement, so their order
-changes with every layout, and the scan report of the run
-(``build/flow/reports/scan_chains.txt``) gives each chain's first and last
-flop.
+There are 8 chains, from ``scan_in[k]`` to ``scan_out[k]``, of 474 to 477
+flops (3,802 in all). The tester holds ``scan_en`` and ``scan_mode`` at 1 and
+runs both clocks at 25 MHz while it shifts. ``scan_mode`` bypasses the reset
+synchronizers with the reset ports, so keep both resets high throughout.
+Chain 7 ends with the ``clk_reg`` flops behind a lockup latch
+(``scan_lockup_7``, ``sg13g2_dllrq_1``), which is transparent while
+``clk_core`` is low, so ``scan_out[7]`` changes on ``clk_reg``. Shift is the
+only test mode that is signed off. Capture uses the functional paths, which
+are timed at 8.51 ns in functional mode, apart from the reset bypass.
+
+The chains are stitched by placement, so their order changes with every
+layout. The scan report of the run (``build/flow/reports/scan_chains.txt``)
+gives each chain's length and its first and last flop, and ``make scan-sim``
+shifts a pattern through every chain of the netlist.
 
 Memories
 --------
 
-The five SRAMs are inside the block, their built-in self-test inputs tied
-off, ``A_DLY`` tied to 1 and their bit masks to all ones. Their contents are
-undefined after power-up and after a core reset.
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+   * - ``u_capture_bank0``, ``u_capture_bank1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+   * - ``u_replica_bank0``, ``u_replica_bank1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+   * - ``u_result``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+
+The five SRAMs stand in a row along the north edge, inside the block. Their
+built-in self-test inputs are tied off, ``A_DLY`` is tied to 1 and their bit
+masks to all ones, so the top level has no access to them except through
+the register port. Their contents are undefined after power-up and after a
+core reset.
+
+Power
+-----
+
+The 8 MS/s workload of the testbench draws 16.56 mW at the typical corner
+(1.20 V, 25 C): 11.91 mW internal, 4.63 mW switching and 0.01 mW leakage.
+The clock network takes 9.74 mW of it and the SRAMs 0.28 mW. The activity
+comes from a simulation without cell delays, so glitch power is left out.
+
+Latency and deadline
+--------------------
+
+The testbench measures at the ports, in every run that completes a step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - Peak-to-timestamp latency
+     - 11 cycles in every step
+     - at most 20 cycles
+   * - Step deadline, largest
+     - 20,943 ns
+     - at most 24,000 ns
+   * - Sustained sample rate, modem offering every cycle
+     - 20,560 ksps
+     - at least 8,000 ksps
+
+Known weaknesses
+----------------
+
+* The replica table biases the fitted time (review finding R16). Over 2,000
+  random model steps the error is 1.06 quarter samples RMS and 2.13 at most
+  (seed 1, run 010). Accuracy is not a target of the specification.
+* Three mutants survive the testbench, each read as invisible at the ports:
+  lane 4's enable for point 34 in the last pass, the capture write enable
+  without its reset, and the register file's half select loaded on other
+  accesses too.
+* DRC ran without the kit's extra rules, as a release of over 10,000 cells
+  does, so metal density was not checked.
+* The IR-drop figure feeds every TopMetal1 strap, so it is a lower bound
+  until the top level's feed points are known.
+* The models' arc values are not compared with sign-off's timing of the
+  layout. The view check holds only their presence and the order of the two
+  corners' insertion delays.
