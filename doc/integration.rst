@@ -68,6 +68,9 @@ fails on any warning:
 * In a session for each mode, the netlist, that mode's SDC and the nominal
   SPEF load without a warning, and both clocks are defined.
 
+Its lines are kept in ``build/flow/reports/views_block.txt``,
+``views_func.txt`` and ``views_shift.txt``.
+
 The check does not read the GDS, which sign-off's DRC and LVS cover, nor
 the corner SPEFs. It does not time the models against the layout or compare
 their arc values, apart from the two corners' insertion delays, and it
@@ -265,15 +268,17 @@ core reset.
 Power
 -----
 
-The 8 MS/s workload of the testbench draws 16.56 mW at the typical corner
-(1.20 V, 25 C): 11.91 mW internal, 4.63 mW switching and 0.01 mW leakage.
+The 8 MS/s workload of the testbench draws 16.56 mW in run 011's sign-off,
+at the typical corner (1.20 V, 25 C): 11.91 mW internal, 4.63 mW switching
+and 0.01 mW leakage.
 The clock network takes 9.74 mW of it and the SRAMs 0.28 mW. The activity
 comes from a simulation without cell delays, so glitch power is left out.
 
 Latency and deadline
 --------------------
 
-The testbench measures at the ports, in every run that completes a step:
+The testbench measures these at the ports, in every run that completes a
+step. The bench runs of run 011's sign-off gave:
 
 .. list-table::
    :header-rows: 1

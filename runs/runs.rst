@@ -121,3 +121,13 @@ placement report's standard-cell area plus the 412,060 um2 of the SRAMs.
      - 0 (router and sign-off)
      - 1,273,610 before the ECO
      - :doc:`010-signoff-from-empty`
+   * - 011
+     - 30017f2
+     - make signoff from an empty build, SIGNOFF PASS, release PASS
+     - +0.050 (sign-off)
+     - 0.000
+     - +0.061 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 1,273,610 before the ECO
+     - :doc:`011-release`

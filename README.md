@@ -3,25 +3,30 @@
 Baarn-RTT is the round-trip timing engine of a Bluetooth LE channel-sounding
 SoC. For each sounding step it captures 400 I/Q samples from the modem,
 correlates them with a GFSK replica of the step's sequence at 8 lags and 4
-quarter-sample phases, in 6 lanes, fits the correlation peak and writes a 32-bit time of
-arrival into a result SRAM that software reads over a register port. It is
-hardened as one flat block, `baarn_rtt`, on IHP SG13G2 at 117.5 MHz, with
-five kit SRAMs.
+quarter-sample phases, in 6 lanes, fits the correlation peak and writes a
+32-bit time of arrival into a result SRAM that software reads over a
+register port. It is hardened as one flat block, `baarn_rtt`, on IHP SG13G2
+at 117.5 MHz, with five kit SRAMs.
 
-![Routed and ECO'd layout of run 010](runs/figures/eco-010.png)
+![Routed and ECO'd layout of run 011](runs/figures/eco-011.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), the
 review findings in [doc/design_review.rst](doc/design_review.rst), and the
 hand-off views in [doc/integration.rst](doc/integration.rst).
 
-## Status
+## Release 1.0
 
-Signed off. Run 010 (commit dd85d8d), a `make signoff` from an empty build
-folder in one piece, gave `SIGNOFF PASS baarn_rtt: 29 passed`, and every
-script of the project's own passed in the same run. The RTL is frozen at
-commit 166aea5. Figures below name their run (`runs/`) and commit. The
-block is flat, so no timing across levels applies.
+Release 1.0 is commit 30017f2, signed off by run 011
+([runs/011-release.rst](runs/011-release.rst)). A `make signoff` from an
+empty build folder in one piece gave `SIGNOFF PASS baarn_rtt: 29 passed`
+with every script of the project's own passing, and `signoff run
+signoff/baarn_rtt.toml --release` on the same build gave `SIGNOFF PASS
+baarn_rtt: 30 passed`.
+Later commits change only documents, run records and make's help text,
+which leave every built view as it is. The RTL is frozen at commit 166aea5.
+Figures below name their run (`runs/`) and commit. The block is flat, so no
+timing across levels applies.
 
 Closed:
 
@@ -30,29 +35,34 @@ Closed:
 * Full RTL at 6 lanes (the lane count nearest the planned size, run 001),
   bit-exact against the model in all eight bench runs.
 * Each kind of ECO edit of runs 005 to 008 is made in its own stage (runs
-  009 and 010): placement buffers every port and fixes each SRAM's
+  009 to 011): placement buffers every port and fixes each SRAM's
   read-data gates and registers against its pins, and the clock tree is
   built on a clock wire RC taken from extraction. The ECO lifts no clock
   leaf and buffers no port or SRAM pin. It sizes up 10 gates and adds 8
   hold buffers.
-* Sign-off on run 010, every check that applies: lock, design, bench,
+* Sign-off on run 011, every check that applies: lock, design, bench,
   coverage, mutants, gatesim, size, structure, equiv, rtl, crossings,
   placement, macros, grid, routing, antenna, parasitics, corners, slack,
   clocks, electrical, constrained, exceptions, sdc, power (16.56 mW), ir,
-  drc (main rules), lvs and goals. Setup is met at +0.050 ns and hold at
-  +0.061 ns in both modes at every corner. `runs/signoff.csv` is from this
-  run.
+  drc (main rules), lvs, goals and, at the release, record. Setup is met at
+  +0.050 ns and hold at +0.061 ns in both modes at every corner.
+  `runs/signoff.csv` is from run 010 and run 011 gives the same figures.
 * The project's own checks in the same run: scan shift through all 8
   chains, four-state simulation of the RTL and the netlist, floorplan,
   supply, scan chains, fanout, stage balance on the placed design and on
   the extracted ECO layout, clk_core skew on the tree and on the extracted
-  ECO layout, and the checks' bad-input tests.
-* Hand-off views from `make handoff`: GDS, LEF, Liberty at the slow and fast
-  corners, netlist, SPEF, SDC by mode and the pin order
+  ECO layout, the hand-off view check, and the checks' bad-input tests.
+* Hand-off views from `make handoff`: GDS, LEF, Liberty and SPEF at the slow
+  and fast corners, netlist, nominal SPEF, SDC by mode and the pin order,
+  read back as the top level would
   ([doc/integration.rst](doc/integration.rst)).
+* A fresh clone passes `make ci` with an empty `HOME` (run 011's record).
 * `signoff/pending` is empty. The planned size is the 50,304 logic cells of
   the built 6 lanes, beside the requirements' estimate of about 31,000
   ([doc/specification.rst](doc/specification.rst)).
+
+Open: nothing that sign-off or a target of the specification holds. The
+known weaknesses below stand.
 
 Known weaknesses:
 
@@ -63,18 +73,31 @@ Known weaknesses:
   release.
 * The clock tree's estimate still differs from extraction by about 0.08 ns
   from register to register (standard deviation), and by 0.2 ns on the
-  leaves of the replica word register.
+  leaves of the replica word register (run 010's layout, which run 011
+  repeats).
 * The read-data gates under the pins of a bank pair drive the half span to
   the shared register, and only the ECO sizes them. The worst read path,
   from capture bank 0, has +0.109 ns on the extracted ECO layout after the
-  ECO, short of its 0.15 ns repair margin.
+  ECO, short of its 0.15 ns repair margin (run 011).
+* Three mutants survive the testbench (run 011), each read as invisible at
+  the ports (see Verification).
+* The timing models' arc values are not compared with sign-off's timing of
+  the layout. The view check holds their ports and arcs and the order of
+  the two corners' insertion delays.
 
 Not checked:
 
 * DRC ran without the kit's extra rules, as a release of over 10,000 cells
-  does, so density was not checked.
+  does, so density was not checked. The SRAMs are black boxes to DRC and
+  LVS.
 * The IR figure feeds the grid at every TopMetal1 strap, so it is a lower
   bound until the top level gives the real feed points.
+* Sign-off's comparison of the RTL with the netlist rests 582 of 12,527
+  compare points (lane products) on 20,000 random cycles rather than a
+  proof, and it and equivalence compare with scan off. The scan outputs are
+  covered by the scan shift simulation.
+* Sign-off's crossing search leaves out shift mode, which only shifts the
+  chains.
 
 RTL freeze is declared at commit 166aea5. The die outline that 53%
 utilization gives at freeze is 2,946.16 by 736.54 um (2,169,965 um2), 4:1,
@@ -85,27 +108,28 @@ outline whatever the synthesized area.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Peak-to-timestamp latency | at most 20 cycles | 11 cycles | 010, dd85d8d |
-| Step deadline | at most 24,000 ns | 20,943 ns | 010, dd85d8d |
-| Sustained sample rate | at least 8,000 ksps | 20,560 ksps (burst) | 010, dd85d8d |
-| SRAM area | at least 412,000 um2 | 412,060 um2 | 010, dd85d8d |
-| Setup, both modes, every corner | met | +0.050 ns at slow (sign-off) | 010, dd85d8d |
-| Hold, both modes, every corner | met | +0.061 ns (sign-off) | 010, dd85d8d |
-| Port budgets | modem in 40%, ready, done and interrupt out 45%, register port 50% | set in the SDC of both modes and met within the slack above (sign-off sdc and slack) | 010, dd85d8d |
-| Skew on clk_core | 0.6 ns | 0.428 ns slow, 0.200 ns fast, extracted ECO layout | 010, dd85d8d |
-| Stage balance | within 1.5 ns | 1.085 ns placed, 1.067 ns extracted ECO layout | 010, dd85d8d |
-| Fanout after placement | at most 20 | 8 | 010, dd85d8d |
-| Static IR drop | 3% per rail | 0.055% VDD, 0.055% VSS, fed at every TopMetal1 strap | 010, dd85d8d |
-| Cells | about 31,000 (estimate); planned size 50,304 | 50,288 logic cells (sign-off size) | 010, dd85d8d |
-| Die | 4:1 at 53%, at most 2,170,000 um2 | 2,946.16 x 736.54 um (2,169,965 um2), 53.3% at the floorplan | 010, dd85d8d |
+| Peak-to-timestamp latency | at most 20 cycles | 11 cycles | 011, 30017f2 |
+| Step deadline | at most 24,000 ns | 20,943 ns | 011, 30017f2 |
+| Sustained sample rate | at least 8,000 ksps | 20,560 ksps (burst) | 011, 30017f2 |
+| SRAM area | at least 412,000 um2 | 412,060 um2 | 011, 30017f2 |
+| Setup, both modes, every corner | met | +0.050 ns at slow (sign-off) | 011, 30017f2 |
+| Hold, both modes, every corner | met | +0.061 ns (sign-off) | 011, 30017f2 |
+| Port budgets | modem in 40%, ready, done and interrupt out 45%, register port 50% | set in the SDC of both modes and met within the slack above (sign-off sdc and slack) | 011, 30017f2 |
+| Skew on clk_core | 0.6 ns | 0.428 ns slow, 0.200 ns fast, extracted ECO layout | 011, 30017f2 |
+| Stage balance | within 1.5 ns | 1.085 ns placed, 1.067 ns extracted ECO layout | 011, 30017f2 |
+| Fanout after placement | at most 20 | 8 | 011, 30017f2 |
+| Static IR drop | 3% per rail | 0.055% VDD, 0.055% VSS, fed at every TopMetal1 strap | 011, 30017f2 |
+| Cells | about 31,000 (estimate); planned size 50,304 | 50,288 logic cells (sign-off size) | 011, 30017f2 |
+| Die | 4:1 at 53%, at most 2,170,000 um2 | 2,946.16 x 736.54 um (2,169,965 um2), 53.3% at the floorplan | 011, 30017f2 |
 
 ## Verification
 
 The bench (`tb/baarn_rtt_tb.sv`) is written from the specification and
-reads the model's cases in `tests/cases/`. Its eight runs take about 5 s
-together: the 8 MS/s workload, a burst, each reset alone in mid-traffic,
-the register map with reads meeting the result write, framing errors, the
-corner cases and 256 steps to the self-disarm. At commit 166aea5 sign-off's
+reads the model's cases in `tests/cases/`. Its eight runs take about 6 s
+together (`make sim` in run 011's fresh clone): the 8 MS/s workload, a
+burst, each reset alone in mid-traffic, the register map with reads meeting
+the result write, framing errors, the corner cases and 256 steps to the
+self-disarm. In run 011 sign-off's
 function checks pass: coverage 99.7% of lines and 99.3% of branches, and 28
 of 30 mutants caught (19 of 20 in control logic). Three survivors remain,
 each read as invisible at the ports:
