@@ -84,10 +84,10 @@ Outline and pins
 
 The outline is 2,946.16 um wide and 736.54 um high, fixed at RTL freeze.
 Signal pins are at the north and south edges, on Metal2 and, for 22 of the
-``mdm_seq`` pins, Metal4, in the order that ``baarn_rtt_pins.txt`` lists from west
-to east. The file has one line per pin with its edge, name, direction,
-layer and centre in um from the block's origin, and it lists each supply
-strap once, as ``over``.
+``mdm_seq`` pins, Metal4, in the order that ``baarn_rtt_pins.txt`` lists
+from west to east. The file has one line per pin with its edge, name,
+direction, layer and centre in um from the block's origin, and it lists
+each supply strap once, as ``over``.
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +158,8 @@ the timing models, as their minimum and maximum clock tree paths, are:
 
 Sign-off's mean clock arrival at the registers, which the port budgets
 count from, is 3.23 ns at the slow corner and 1.40 ns at the fast corner on
-``clk_core``, and 0.93 and 0.40 ns on ``clk_reg``. The clock pins have 80 fF (``clk_core``) and 43 fF
-(``clk_reg``) in the models.
+``clk_core``, and 0.93 and 0.40 ns on ``clk_reg``. The clock pins have
+80 fF (``clk_core``) and 43 fF (``clk_reg``) in the models.
 
 Port budgets
 ------------
@@ -194,10 +194,10 @@ delay.
      - 45%
 
 Minimum input and output delays are 0 ns. Sign-off drives every input from
-``sg13g2_buf_2`` and loads every output with 20 fF. Every port except the two
-clocks has its own buffer inside the block. The resets are bounded by one period of the
-clock they release into and have no hold check, because both are released
-through synchronizers.
+``sg13g2_buf_2`` and loads every output with 20 fF. Every port except the
+two clocks has its own buffer inside the block. The resets are bounded by
+one period of the clock they release into and have no hold check, because
+both are released through synchronizers.
 
 Resets
 ------
