@@ -4,7 +4,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DB := $(FLOW_OUT)/eco.odb
 
-HELP += "  signoff                     the flow to the ECO'd GDS, hand-off views, the project's own checks and the whole sign-off run" \
+HELP += "  signoff                     release 1.0 (flow to the ECO'd GDS, views, own checks, sign-off run), then the same for ECO 1" \
         "  signoff-checks              floorplan, supply, scan chain, fanout, constraint, stage and skew checks, and the checks' bad-input tests"
 
 .PHONY: signoff signoff-checks
@@ -23,12 +23,14 @@ signoff-checks: $(FLOW_OUT)/eco.gds flow-checks flow-stages flow-stages-eco flow
 	CHECK_DB=$(SIGNOFF_DB) FLOW_SDC=sdc/func.sdc $(OPENROAD) scripts/check_sdc.tcl
 	CHECK_DB=$(SIGNOFF_DB) FLOW_SDC=sdc/shift.sdc $(OPENROAD) scripts/check_sdc.tcl
 
-# Every check runs before make stops, and the target fails if any failed
+# Every check runs before make stops, and the target fails if any failed.
+# Release 1.0 is signed off first, then ECO 1 on its database.
 signoff: eco final handoff
 	@failed=""; \
 	$(MAKE) scan-sim SCAN_DESIGN=$(SIGNOFF_DB) || failed="$$failed scan-sim"; \
 	$(MAKE) four-state four-state-netlist || failed="$$failed four-state"; \
 	$(MAKE) -k signoff-checks || failed="$$failed signoff-checks"; \
 	signoff run signoff/baarn_rtt.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff"; \
+	$(MAKE) eco1-signoff || failed="$$failed eco1-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make signoff: every check passed"

@@ -29,6 +29,9 @@ set macro_area 0.0
 set placed 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+
+    # Leave out fill, which a routed database has in every gap
+    if {[string match sg13g2_fill_* [$master getName]]} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]

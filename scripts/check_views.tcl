@@ -239,92 +239,96 @@ foreach net {VDD VSS} {
 puts "check_views: pin order read, [dict size $listed] signal pins"
 
 # Read each timing model and list its ports and arcs
-set insertion [dict create]
-foreach corner {slow fast} {
-    set library baarn_rtt_$corner
-    quiet "$corner Liberty" [list read_liberty $views/$library.lib]
-    set cell [get_lib_cells -quiet $library/baarn_rtt]
-    if {![llength $cell]} {
-        fail "$library.lib has no cell baarn_rtt"
-        continue
-    }
-    set model_ports [dict create]
-    set iterator [$cell liberty_port_iterator]
-    while {[$iterator has_next]} {
-        set port [$iterator next]
-        if {[$port is_pwr_gnd]} continue
-        if {[$port is_bus]} {
-            set members [$port member_iterator]
-            while {[$members has_next]} { dict set model_ports [[$members next] name] [list] }
-            $members finish
-        } else {
-            dict set model_ports [$port name] [list]
-        }
-    }
-    $iterator finish
-    foreach arc_set [$cell timing_arc_sets] {
-        set from [$arc_set from]
-        set from_name [expr {$from eq "NULL" ? "" : [$from name]}]
-        dict lappend model_ports [[$arc_set to] name] [list $from_name [$arc_set role]]
-    }
-
-    # Every port is there, every clock drives the model, and every data
-    # port has a check or a delay
-    set clocks {}
-    dict for {name direction} $rtl_ports {
-        if {![dict exists $model_ports $name]} {
-            fail "$library has no port $name"
+# VIEW_MODELS names the model families, each with a slow and a fast library
+set families [expr {[info exists ::env(VIEW_MODELS)] && $::env(VIEW_MODELS) ne "" ? $::env(VIEW_MODELS) : "baarn_rtt"}]
+foreach family $families {
+    set insertion [dict create]
+    foreach corner {slow fast} {
+        set library ${family}_$corner
+        quiet "$library Liberty" [list read_liberty $views/$library.lib]
+        set cell [get_lib_cells -quiet $library/baarn_rtt]
+        if {![llength $cell]} {
+            fail "$library.lib has no cell baarn_rtt"
             continue
         }
-        set roles {}
-        foreach arc [dict get $model_ports $name] {
-            lassign $arc from role
-            lappend roles $role
-            if {$from ne ""} { lappend clocks $from }
-        }
-        if {$name in {clk_core clk_reg}} {
-            foreach role {"min clock tree path" "max clock tree path"} {
-                if {$role ni $roles} { fail "$library has no $role arc on $name" }
+        set model_ports [dict create]
+        set iterator [$cell liberty_port_iterator]
+        while {[$iterator has_next]} {
+            set port [$iterator next]
+            if {[$port is_pwr_gnd]} continue
+            if {[$port is_bus]} {
+                set members [$port member_iterator]
+                while {[$members has_next]} { dict set model_ports [[$members next] name] [list] }
+                $members finish
+            } else {
+                dict set model_ports [$port name] [list]
             }
-        } elseif {$name in {scan_en scan_mode}} {
-            continue
-        } elseif {$direction eq "INPUT" && ![llength [lsearch -all -inline -regexp $roles {setup|recovery}]]} {
-            fail "$library has no setup arc on $name"
-        } elseif {$direction eq "OUTPUT" && ![llength [lsearch -all -inline -regexp $roles {[Cc]lk to Q|rising_edge}]]} {
-            fail "$library has no clock-to-output arc on $name"
         }
-    }
-    dict for {name arcs} $model_ports {
-        if {$name ni {VDD VSS} && ![dict exists $rtl_ports $name]} { fail "$library port $name is not an RTL port" }
-    }
-    foreach clock {clk_core clk_reg} {
-        if {$clock ni $clocks} { fail "$library has no arc related to $clock" }
-    }
+        $iterator finish
+        foreach arc_set [$cell timing_arc_sets] {
+            set from [$arc_set from]
+            set from_name [expr {$from eq "NULL" ? "" : [$from name]}]
+            dict lappend model_ports [[$arc_set to] name] [list $from_name [$arc_set role]]
+        }
 
-    # Read the clock insertion delays from the model's text
-    set handle [open $views/$library.lib]
-    set text [read $handle]
-    close $handle
-    foreach clock {clk_core clk_reg} {
-        foreach kind {min max} {
-            set pattern "pin\\(\"$clock\"\\).*?timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)"
-            if {![regexp -- $pattern $text -> value]} {
-                fail "$library: no $kind clock tree delay for $clock in the text"
+        # Every port is there, every clock drives the model, and every data
+        # port has a check or a delay
+        set clocks {}
+        dict for {name direction} $rtl_ports {
+            if {![dict exists $model_ports $name]} {
+                fail "$library has no port $name"
                 continue
             }
-            dict set insertion $corner $clock $kind $value
+            set roles {}
+            foreach arc [dict get $model_ports $name] {
+                lassign $arc from role
+                lappend roles $role
+                if {$from ne ""} { lappend clocks $from }
+            }
+            if {$name in {clk_core clk_reg}} {
+                foreach role {"min clock tree path" "max clock tree path"} {
+                    if {$role ni $roles} { fail "$library has no $role arc on $name" }
+                }
+            } elseif {$name in {scan_en scan_mode}} {
+                continue
+            } elseif {$direction eq "INPUT" && ![llength [lsearch -all -inline -regexp $roles {setup|recovery}]]} {
+                fail "$library has no setup arc on $name"
+            } elseif {$direction eq "OUTPUT" && ![llength [lsearch -all -inline -regexp $roles {[Cc]lk to Q|rising_edge}]]} {
+                fail "$library has no clock-to-output arc on $name"
+            }
         }
-        if {[dict exists $insertion $corner $clock max]} {
-            puts "check_views: $library $clock insertion [dict get $insertion $corner $clock min] to [dict get $insertion $corner $clock max] ns"
+        dict for {name arcs} $model_ports {
+            if {$name ni {VDD VSS} && ![dict exists $rtl_ports $name]} { fail "$library port $name is not an RTL port" }
+        }
+        foreach clock {clk_core clk_reg} {
+            if {$clock ni $clocks} { fail "$library has no arc related to $clock" }
+        }
+
+        # Read the clock insertion delays from the model's text
+        set handle [open $views/$library.lib]
+        set text [read $handle]
+        close $handle
+        foreach clock {clk_core clk_reg} {
+            foreach kind {min max} {
+                set pattern "pin\\(\"$clock\"\\).*?timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)"
+                if {![regexp -- $pattern $text -> value]} {
+                    fail "$library: no $kind clock tree delay for $clock in the text"
+                    continue
+                }
+                dict set insertion $corner $clock $kind $value
+            }
+            if {[dict exists $insertion $corner $clock max]} {
+                puts "check_views: $library $clock insertion [dict get $insertion $corner $clock min] to [dict get $insertion $corner $clock max] ns"
+            }
         }
     }
-}
 
-# A fast model with slow delays means the corners were mixed
-foreach clock {clk_core clk_reg} {
-    if {[dict exists $insertion fast $clock max] && [dict exists $insertion slow $clock max] &&
-        [dict get $insertion fast $clock max] >= [dict get $insertion slow $clock max]} {
-        fail "the fast model's $clock insertion is not below the slow model's"
+    # A fast model with slow delays means the corners were mixed
+    foreach clock {clk_core clk_reg} {
+        if {[dict exists $insertion fast $clock max] && [dict exists $insertion slow $clock max] &&
+            [dict get $insertion fast $clock max] >= [dict get $insertion slow $clock max]} {
+            fail "$family: the fast model's $clock insertion is not below the slow model's"
+        }
     }
 }
 
