@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second time later by reading the plan
-against the requirements. Each row gives the failing case, its severity, the
+requirements and the plan, a second time later by reading the plan
+against the requirements, and once more for the replica table ECO of
+release 1.1 (rows E1 to E5). Each row gives the failing case, its severity, the
 fix that the specification now carries, and the test or run that covers it.
 A row whose test has not run yet says so.
 
@@ -140,20 +141,81 @@ A row whose test has not run yet says so.
        sum), replayed with a time base just below zero, and the model
        self-test; pass
    * - R16
-     - The 4-bit replica table's magnitude varies from 6.4 to 7.6 with
-       phase, and the GFSK replica at phase 2 has about 4.5% more energy
-       than the others. The correlation peak is broad, so almost every peak
-       falls on t = 2 mod 4 and the fitted time is pulled toward it.
-       ``make replica-bias`` runs ``model/replica_bias.py`` with seed 1
-       and 2,000 random steps, and gives (run 010) an RMS error of 1.06
-       quarter samples (33.1 ns) and a largest error of 2.13 quarter
-       samples (66.5 ns), with 1,999 of the peaks on t = 2 mod 4.
+     - The 4-bit replica table's gain differs from phase to phase. Its mean
+       projection onto the waveform's phase is 6.90, 6.88, 7.04 and 6.88
+       for phases 0 to 3, and the correlation peak is broad, so almost
+       every peak falls on t = 2 mod 4 and the fitted time is pulled toward
+       it. Replica word 0 also stands before the waveform's start, which
+       pulls the fit late by about 0.2 quarter samples. ``make
+       replica-bias`` (seed 1, 2,000 random steps) gives an RMS error of
+       1.059 quarter samples (33.1 ns) and a largest error of 2.129, with
+       1,999 of the peaks on t = 2 mod 4 (run 012).
      - costs accuracy
-     - Open. Accuracy is not a target of the specification, so this is an
-       open finding rather than a sign-off item. An earlier model
-       experiment, not kept in the repository and not repeated, gave a
-       table of equal magnitude half the error (RMS 0.58, largest 1.26)
-       without removing the bias. The table change is left for a
-       functional ECO after the release.
-     - ``make replica-bias``, outside CI. It measures the error, and no
-       test holds a limit on it.
+     - Release 1.1, a functional ECO on release 1.0's layout, changes 24
+       table entries so that the four projections agree within 0.01, and
+       leaves replica word 0 zero. The bias check fails above 0.5 quarter
+       samples RMS, 1.5 largest, or half of the peaks on one phase. The
+       table was chosen on seeds 2 to 9, and seed 1 was run once on it:
+       0.221 RMS, 0.862 largest, +0.009 mean, at most 39.1% of the peaks on
+       one phase (run 012).
+     - ``make replica-bias-check`` in the patched copy, in ``make signoff``
+       and CI, and ``make replica-bias-tests``, which shows the check
+       failing on the release 1.0 table; pass (run 012)
+   * - E1
+     - The outputs of the window and settled registers feed all four phases
+       of the replica word's cone, and also their own shift, the settled
+       update and the next scan flop, through buffers that repair added.
+       Deleting the word register's fan-in back to the first registers
+       would leave those undriven.
+     - breaks function
+     - The ECO traces back from the D pins only, joins the new cone to the
+       registers' Q pins by instance and pin, and deletes only the cells
+       left without a load, stopping at registers, ports, tie cells and
+       clock gates.
+     - sign-off structure and equiv on ``baarn_rtt_eco1``, and the scan
+       shift simulation on the ECO database
+   * - E2
+     - The project's scan, fanout, supply, SDC, skew, stage-balance and
+       view checks read release 1.0's database, and sign-off holds scan
+       off, so a scan flop left on the wrong net would pass.
+     - blocks sign-off
+     - Every project check runs again on the ECO database in
+       ``make eco1-checks``, with folders of its own, and the 1.1 views go
+       to ``build/eco1/flow/handoff``.
+     - ``make eco1-checks`` in ``make signoff``
+   * - E3
+     - Release 1.0 has +0.050 ns of setup and +0.061 ns of hold, and the
+       new cone sits beside replica bank 0's read path. The router moves
+       neighbouring wires, so an untouched path can fail while repair looks
+       at touched paths only.
+     - costs margin
+     - The clock nets' wiring is compared before and after and must not
+       change. After the reroute every endpoint is timed on extraction at
+       both corners in both modes, and whatever falls under the ECO
+       margins (0.15 ns setup, 0.1 ns hold) is repaired, wherever it is.
+     - sign-off slack on ``baarn_rtt_eco1``, and the skew and stage-balance
+       scripts on the extracted ECO layout
+   * - E4
+     - The bias script defaults to seed 1, so projections taken from its
+       draws, and a ranking of candidates on it, would fit the table to the
+       seed that measures the target.
+     - weakens the test
+     - Projections come from the tables alone (``model/replica_tables.py``).
+       Candidates were ranked on seeds 2 to 9 only, and seed 1 was run once
+       on the chosen table.
+     - run 012's record, with the development and seed 1 figures side by
+       side
+   * - E5
+     - A fix at the start or end of the replica (writing word 4N, say)
+       changes the range and write-enable logic, the clock-gate enable and
+       the correlator's zero forcing, none of which is in the word
+       register's cone, so equivalence with the patched synthesis would
+       fail.
+     - breaks function
+     - ``scripts/eco_registers.tcl`` lists every register whose next state
+       differs between the two synthesized netlists, by proof, and fails if
+       the list reaches a clock-gate enable or ``u_correlator``. The word 0
+       fix changes ``word_next`` alone, so the list holds only the replica
+       word register.
+     - the register list in run 012's record, and sign-off equiv on
+       ``baarn_rtt_eco1``

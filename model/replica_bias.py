@@ -33,8 +33,10 @@ FINE_FACTOR = 16
 FINE_EXTRA_SHIFT = 4
 
 # Replica words kept by each window
+# The model's own first word follows the table release, which may leave word 0 empty.
+MODEL_FIRST_WORD = 0 if model.replica_word(1, 0, 0) else 1
 WINDOWS = {
-    "words": "words 0 to 4N-1 as the generator writes them",
+    "words": f"words {MODEL_FIRST_WORD} to 4N-1 as the model writes them",
     "after-start": "words 0 to 4N-1, phases before the waveform's start set to zero",
     "no-first-word": "words 1 to 4N-1, word 0 set to zero",
     "waveform": "every grid position of the waveform, 0 to 16N-1, which needs word 4N",
@@ -83,7 +85,7 @@ class Setup:
         else:
             replica = f"table {self.table or 'of the model (rtt_tables.py)'}"
         extras = [] if self.noise else ["noise off"]
-        if self.window != "words":
+        if self.window != "words" or self.replica != "table":
             extras.append(f"window {self.window}, {WINDOWS[self.window]}")
         if self.fit != "three":
             extras.append("five-point least-squares fit")
@@ -94,7 +96,7 @@ class Setup:
 
 def window_words(phase, sequence_words, window):
     """Word indices n of one phase that hold the replica, position 4n - phase."""
-    first = 0
+    first = MODEL_FIRST_WORD
     last = sequence_words - 1
     if window == "after-start" and phase > 0:
         first = 1

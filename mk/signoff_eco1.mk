@@ -59,13 +59,13 @@ $(ECO1_SYNTH): $(ECO1)/design.json FORCE
 $(ECO1_CONE)/cone.stamp: FORCE | $(FLOW_OUT)/synth.v $(ECO1_SYNTH)
 	@$(STAMP) $@ "" scripts/eco_registers.tcl $(FLOW_OUT)/synth.v $(ECO1_SYNTH)
 
-$(ECO1_CONE)/registers.txt: $(ECO1_CONE)/cone.stamp
+$(ECO1_CONE)/registers.txt $(ECO1_CONE)/cone.json &: $(ECO1_CONE)/cone.stamp
 	$(ECO1_ENV) ECO_OLD_NETLIST=$(FLOW_OUT)/synth.v ECO_NEW_NETLIST=$(ECO1_SYNTH) ECO_OUT=$(ECO1_CONE) \
 	    $(RUN_STAGE) eco1_registers yosys -c scripts/eco_registers.tcl
 
 # Cone replacement, placement and incremental route on release 1.0's database
 $(ECO1_FLOW)/eco1_cone.stamp: FORCE | $(ECO1_START) $(ECO1_CONE)/registers.txt
-	@$(STAMP) $@ "$(THREADS)" flow/eco1_cone.tcl $(OPENROAD_COMMON) $(ECO1_START) $(wildcard $(ECO1_CONE)/*)
+	@$(STAMP) $@ "$(THREADS)" flow/eco1_cone.tcl $(OPENROAD_COMMON) $(ECO1_START) $(ECO1_CONE)/registers.txt $(ECO1_CONE)/cone.json
 
 $(ECO1_FLOW)/eco1_cone.odb: $(ECO1_FLOW)/eco1_cone.stamp
 	$(ECO1_ENV) ECO_START_DB=$(ECO1_START) ECO_CONE_DIR=$(ECO1_CONE) $(RUN_STAGE) eco1_cone $(OPENROAD) flow/eco1_cone.tcl
@@ -77,6 +77,14 @@ $(ECO1_FLOW)/cone_spef/slow.spef: $(ECO1_FLOW)/eco1_cone.odb flow/eco1_extract.t
 # Timing repair of every endpoint, fill and the ECO database
 $(ECO1_DB): $(ECO1_FLOW)/eco1_cone.odb $(ECO1_FLOW)/cone_spef/slow.spef flow/eco1_repair.tcl
 	$(ECO1_ENV) ECO_START_DB=$(ECO1_START) ECO_SPEF_DIR=$(ECO1_FLOW)/cone_spef $(RUN_STAGE) eco1_repair $(OPENROAD) flow/eco1_repair.tcl
+
+# Timing of the ECO database on its own extraction, in each mode
+$(ECO1_FLOW)/eco1_spef/slow.spef: $(ECO1_DB) flow/eco1_extract.tcl
+	$(ECO1_ENV) ECO_DB=$< ECO_SPEF_DIR=$(@D) $(RUN_STAGE) eco1_extract_final $(OPENROAD) flow/eco1_extract.tcl
+
+$(ECO1_REPORTS)/eco1_timing_%.txt: $(ECO1_FLOW)/eco1_spef/slow.spef flow/eco1_timing.tcl $(OPENROAD_COMMON) sdc/%.sdc
+	$(ECO1_ENV) ECO_DB=$(ECO1_DB) ECO_SPEF_DIR=$(ECO1_FLOW)/eco1_spef FLOW_SDC=sdc/$*.sdc \
+	    $(RUN_STAGE) eco1_timing_$* $(OPENROAD) flow/eco1_timing.tcl
 
 # The release 1.0 check and view scripts read eco.odb, eco.def and eco.v in FLOW_OUT
 $(ECO1_FLOW)/eco.odb: $(ECO1_DB)
@@ -94,7 +102,8 @@ $(ECO1_FLOW)/eco1_region.png: $(ECO1_FLOW)/eco1.gds $(ECO1_DB) flow/region_pictu
 	$(ECO1_ENV) $(RUN_STAGE) picture_eco1_region klayout -zz -rd gds=$< -rd def=$(ECO1_FLOW)/eco1.def -rd prefix=eco1_ \
 	    -rd png=$@ -r flow/region_picture.py
 
-eco1: $(ECO1_FLOW)/eco.odb $(ECO1_FLOW)/eco1.gds $(ECO1_FLOW)/eco1.png $(ECO1_FLOW)/eco1_region.png
+eco1: $(ECO1_FLOW)/eco.odb $(ECO1_FLOW)/eco1.gds $(ECO1_FLOW)/eco1.png $(ECO1_FLOW)/eco1_region.png \
+      $(ECO1_REPORTS)/eco1_timing_func.txt $(ECO1_REPORTS)/eco1_timing_shift.txt
 
 # Hand-off views of 1.1, with shift-mode models beside the functional ones
 ECO1_VIEWS := $(addprefix $(ECO1_HANDOFF)/baarn_rtt,.gds .v .spef .lef _pins.txt) \
