@@ -5,7 +5,40 @@ Baarn-RTT integration notes
 chip. It sits between the modem to the north and the application subsystem
 to the south, and it uses Metal1 to TopMetal1. TopMetal2 is left to the top
 level, including over the block. The figures on this page come from run 011
-(``runs/011-release.rst``) unless another run is named.
+(``runs/011-release.rst``) unless another run is named. Release 1.1's come
+from run 012.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with a functional ECO on its routed database. It
+changes 24 entries of the replica table and leaves replica word 0 zero
+(the specification's Replica accuracy), which brings the fitted time's RMS
+error from 1.059 to 0.221 quarter samples at the bias check's seed. Every
+port, pin, the pin order, the outline and the clock tree, cells and wires,
+are those of release 1.0, so a top level that integrated release 1.0 takes
+release 1.1 without a change of floorplan, pins or clock budget. Only the
+replica word register's next-state logic is replaced, and timing repair
+then sizes and buffers cells wherever a path fell under its margins.
+
+``make eco1-handoff`` writes the views of release 1.1 into
+``build/eco1/flow/handoff`` and reads them back, and ``make signoff``
+builds them after release 1.0's. The folder holds the same files as
+release 1.0's, plus timing models of shift mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``baarn_rtt_shift_slow.lib``, ``baarn_rtt_shift_fast.lib``
+     - timing models in scan shift mode (``scan_en`` and ``scan_mode`` at 1,
+       both clocks at 40 ns) at the slow and fast corners, each written in a
+       session of its own on its corner's SPEF
+
+The view check reads both families of models, functional and shift, with
+the same rules. Release 1.0's views stay as they were and describe
+functional mode only.
 
 Views
 -----
@@ -299,9 +332,10 @@ step. The bench runs of run 011's sign-off gave:
 Known weaknesses
 ----------------
 
-* The replica table biases the fitted time (review finding R16). Over 2,000
-  random model steps the error is 1.06 quarter samples RMS and 2.13 at most
-  (seed 1, run 010). Accuracy is not a target of the specification.
+* Release 1.0's replica table biases the fitted time (review finding R16).
+  Over 2,000 random model steps the error is 1.059 quarter samples RMS and
+  2.129 at most (seed 1, run 012). Release 1.1 brings it to 0.221 RMS and
+  0.862 at most.
 * Three mutants survive the testbench, each read as invisible at the ports:
   lane 4's enable for point 34 in the last pass, the capture write enable
   without its reset, and the register file's half select loaded on other

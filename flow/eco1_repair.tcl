@@ -217,11 +217,15 @@ set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacit
 puts [format "eco1_repair: before, setup %.3f ns at slow, hold %.3f ns at fast, %d slew and capacitance misses" \
     $setup_before $hold_before $electrical_before]
 
-# Keep the clock trees and the registers as they are
+# Keep the clock trees as they are
+# Registers stay free, because hold repair at a scan input buffers the net
+# into the register's pin and fails (RSZ-3009) when that register is
+# dont_touch. Legalization below keeps every unchanged cell in place, and
+# the clock record fails on a register that moved or changed size.
 lassign [clock_network] clock_nets clock_cells
 set kept {}
 foreach inst [$block getInsts] {
-    if {![dict exists $clock_cells [$inst getName]] && ![boundary_cell $inst]} continue
+    if {![dict exists $clock_cells [$inst getName]]} continue
     if {![$inst isDoNotTouch]} { lappend kept $inst }
     $inst setDoNotTouch 1
 }

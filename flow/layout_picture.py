@@ -1,5 +1,5 @@
 # Layout picture of a GDS
-# Usage: klayout -zz -rd gds=build/flow/final.gds -rd png=build/flow/final.png -r flow/layout_picture.py
+# Usage: klayout -zz -rd gds=build/flow/final.gds -rd png=build/flow/final.png [-rd width=3200] -r flow/layout_picture.py
 import os
 import sys
 
@@ -32,5 +32,6 @@ view.load_layout(gds_path, True)
 view.load_layer_props(properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_path, 3200, 800)
+width = int(settings.get("width", 3200))
+view.save_image(png_path, width, width // 4)
 print(f"layout_picture: wrote {png_path}")

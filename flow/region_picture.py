@@ -57,6 +57,23 @@ view.set_config("text-visible", "false")
 view.load_layout(settings["gds"], True)
 view.load_layer_props(properties)
 view.max_hier()
+
+# Show the devices and Metal1 only, and frame each new cell
+kept_layers = {1, 5, 8}
+layers = view.begin_layers()
+while not layers.at_end():
+    node = layers.current()
+    node.visible = node.source_layer in kept_layers
+    view.set_layer_properties(layers, node)
+    layers.next()
+markers = []
+for x, y in points:
+    marker = pya.Marker(view)
+    marker.set(pya.DBox(x / units, y / units, x / units + 2.0, y / units + 3.78))
+    marker.color = 0xff0000
+    marker.frame_color = 0xff0000
+    marker.line_width = 2
+    markers.append(marker)
 view.zoom_box(pya.DBox(left, bottom, right, top))
 width = 1600
 height = max(200, int(width * (top - bottom) / (right - left)))

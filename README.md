@@ -15,6 +15,38 @@ its ports and registers in [doc/interface.rst](doc/interface.rst), the
 review findings in [doc/design_review.rst](doc/design_review.rst), and the
 hand-off views in [doc/integration.rst](doc/integration.rst).
 
+## Release 1.1 (in progress)
+
+Release 1.1 changes the replica table as a functional ECO on release 1.0's
+routed database (review finding R16 and rows E1 to E5 of
+[doc/design_review.rst](doc/design_review.rst)). It changes 24 table
+entries, so that every replica phase correlates with the same gain, and
+leaves replica word 0 zero, because the waveform's start reached it only on
+the late side of the peak. The RTL, model, case and test changes are the
+patch `eco/replica_table.patch`, which make applies to a copy of the project
+in `build/eco1/src`. The ECO stage replaces the next-state cone of the 32
+replica word registers in release 1.0's database, with every port, pin,
+clock-tree cell and clock wire kept, and `signoff/baarn_rtt_eco1.toml`
+signs it off with the same locked limits and a `[frozen]` table.
+
+Bias over 2,000 random model steps (`make replica-bias-check`, run 012):
+
+| Seed | Release | RMS (quarter samples) | Largest | Mean | Most peaks on one phase |
+| --- | --- | --- | --- | --- | --- |
+| 1 (the measure) | 1.0 | 1.059 | 2.129 | +0.180 | 100.0% (t = 2 mod 4) |
+| 1 (the measure, run once) | 1.1 | 0.221 | 0.862 | +0.009 | 39.1% |
+| 2 to 9 (choice of table), worst seed | 1.1 | 0.219 | 0.946 | +0.019 | 39.3% |
+| target | | at most 0.5 | at most 1.5 | | at most 50% |
+
+Status at this commit (run 012, [runs/012-replica-eco.rst](runs/012-replica-eco.rst)):
+release 1.0 was rebuilt from an empty build folder on this machine and
+signed off again with the same figures, and the ECO ran stage by stage on
+that build. Its sign-off and the project's checks on the ECO database are
+recorded in run 012. The closing run of release 1.1, `make signoff` from an
+empty build folder at one commit in one piece, and the release verdict of
+`signoff/baarn_rtt_eco1.toml` have not run yet, so release 1.1 is not
+signed off.
+
 ## Release 1.0
 
 Release 1.0 is commit 30017f2, signed off by run 011
@@ -162,8 +194,18 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow
-through placement with its checks and the stage balance, and `signoff run
---early` on the placed database. Other targets:
+through placement with its checks and the stage balance, `signoff run
+--early` on the placed database, and for release 1.1 the patched copy's
+model, case and bias checks with `signoff run
+signoff/baarn_rtt_eco1.toml --only lock,design,bench`.
+
+Sign-off's `lock` check compares `signoff/*.limits.toml` with the locked
+copies that are kept beside the project. A checkout without them, such as
+a fresh clone on its own, gets `lock` as not applicable and runs every other
+check, so its `make signoff` prints one check fewer (`28 passed` for
+`baarn_rtt` where run 011 printed 29).
+
+Other targets:
 
 | Target | What it does |
 | --- | --- |
@@ -179,7 +221,11 @@ through placement with its checks and the stage balance, and `signoff run
 | `make handoff` | GDS, LEF, Liberty and SPEF at the slow and fast corners, netlist, SPEF, SDC by mode and pin order, in `build/flow/handoff`, then read back as the top level would |
 | `make handoff-tests` | the view check run on five broken views, where it must fail |
 | `make scan-sim four-state` | the scan shift simulation through every chain, and the four-state simulation after reset |
-| `make signoff` | everything above from a clean checkout, the project's own checks, and `signoff run --record` on the ECO'd layout |
+| `make replica-bias-check replica-bias-tests` | the bias check at `REPLICA_BIAS_SEED` (default 1), and the same check seen to fail on the release 1.0 table |
+| `make eco1-copy eco1-function` | the project with `eco/` applied in `build/eco1/src`, and its model, case, bias and bench checks |
+| `make eco1` | the patched synthesis, the register compare, the cone replacement, extraction, repair, GDS and pictures of release 1.1 in `build/eco1/flow` |
+| `make eco1-handoff eco1-checks` | the 1.1 views with shift-mode models, read back, and every project check on the ECO database |
+| `make signoff` | everything above from a clean checkout: release 1.0's flow, views, own checks and `signoff run --record`, then the same for release 1.1 |
 
 `build/` can be a link to a cache folder. Stages are redone when the content
 of their inputs changes, and `THREADS` (default 4) is pinned so that runs
@@ -199,6 +245,7 @@ repeat exactly.
 | `sdc/` | constraints by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of releases 1.0 and 1.1, locked limits and open items |
+| `eco/` | the release 1.1 patch of RTL, model, tables and cases |
 | `runs/` | the run table and a record of each run that decided something |
 | `doc/` | specification, interface, design review and integration notes |
