@@ -173,7 +173,7 @@ A row whose test has not run yet says so.
        left without a load, stopping at registers, ports, tie cells and
        clock gates.
      - sign-off structure and equiv on ``baarn_rtt_eco1``, and the scan
-       shift simulation on the ECO database
+       shift simulation on the ECO database; pass (run 012)
    * - E2
      - The project's scan, fanout, supply, SDC, skew, stage-balance and
        view checks read release 1.0's database, and sign-off holds scan
@@ -182,7 +182,8 @@ A row whose test has not run yet says so.
      - Every project check runs again on the ECO database in
        ``make eco1-checks``, with folders of its own, and the 1.1 views go
        to ``build/eco1/flow/handoff``.
-     - ``make eco1-checks`` in ``make signoff``
+     - ``make eco1-checks`` in ``make signoff``; pass (run 012, after the
+       floorplan check learned to read a routed database)
    * - E3
      - Release 1.0 has +0.050 ns of setup and +0.061 ns of hold, and the
        new cone sits beside replica bank 0's read path. The router moves
@@ -193,8 +194,9 @@ A row whose test has not run yet says so.
        change. After the reroute every endpoint is timed on extraction at
        both corners in both modes, and whatever falls under the ECO
        margins (0.15 ns setup, 0.1 ns hold) is repaired, wherever it is.
-     - sign-off slack on ``baarn_rtt_eco1``, and the skew and stage-balance
-       scripts on the extracted ECO layout
+     - sign-off slack on ``baarn_rtt_eco1`` (+0.047 ns setup, +0.071 ns
+       hold), and the skew and stage-balance scripts on the extracted ECO
+       layout; pass (run 012)
    * - E4
      - The bias script defaults to seed 1, so projections taken from its
        draws, and a ranking of candidates on it, would fit the table to the
@@ -217,5 +219,5 @@ A row whose test has not run yet says so.
        the list reaches a clock-gate enable or ``u_correlator``. The word 0
        fix changes ``word_next`` alone, so the list holds only the replica
        word register.
-     - the register list in run 012's record, and sign-off equiv on
-       ``baarn_rtt_eco1``
+     - the register list in run 012's record (the 32 bits of
+       ``rep_wdata``), and sign-off equiv on ``baarn_rtt_eco1``; pass

@@ -37,7 +37,10 @@ release 1.0's, plus timing models of shift mode:
        session of its own on its corner's SPEF
 
 The view check reads both families of models, functional and shift, with
-the same rules. Release 1.0's views stay as they were and describe
+the same rules. In run 012 the shift models carry the same clock insertion
+delays as the functional ones (clk_core 2.73 to 3.12 ns slow and 1.20 to
+1.41 ns fast, clk_reg 0.72 to 0.79 ns and 0.32 to 0.35 ns), since the clock
+trees are the same. Release 1.0's views stay as they were and describe
 functional mode only.
 
 Views

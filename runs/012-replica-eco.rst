@@ -234,7 +234,7 @@ access. The stage now puts a placement blockage, one site wider on each
 side, over each of the 2,786 Metal2 clock segments within 300 um of the
 cone while the new cells are placed, and removes them afterwards. The
 router then reached 0 violations at its fourth iteration. This cone stage
-ran at commit 7836730's logic, before a comment in it was reworded.
+ran the script of commit 7836730 with an earlier wording of one comment.
 
 .. image:: figures/eco1-region-012.png
 
@@ -261,4 +261,110 @@ it sized one gate up and could not lift the rest (RSZ-0062), and 91 hold
 endpoints under 0.1 ns, which took 84 delay cells. Their legalization had
 1,411 blockages under clock wires, and the reroute ended with 0 violations.
 
-Sign-off and checks: running when this record was first written.
+Sign-off and project checks
+---------------------------
+
+``signoff run signoff/baarn_rtt_eco1.toml --record`` on the ECO database,
+at commit 609a827::
+
+    PASS  frozen       5 of 5 items passed, 457 s
+    PASS  equiv        ...
+    PASS  slack        ...
+    figures: ... cells_added=1477 cells_removed=611 cells_resized=1 cells_moved=1 nets_rerouted=2526 ...
+    SIGNOFF PASS baarn_rtt_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check holds the ports, pins, pin order, outline and clock tree
+(0 changes each) against release 1.0's ``eco.odb``. It counts one cell
+moved, which the ECO scripts count as the one gate that repair sized up
+and legalization shifted. The same three mutants as release 1.0's survive
+(25, 27 and 107).
+
+``make eco1-checks`` then passed every project check on the ECO database:
+floorplan, supply, scan chains (3,802 flops in 8 chains), fanout (no net
+over 20), the SDC of both modes, clk_core skew and stage balance on the
+extracted ECO layout, the scan shift simulation through all 8 chains
+(475, 476, 475, 474, 475, 477, 475 and 475 flops, no mismatch), four-state
+simulation of the patched RTL and its synthesized netlist, the 1.1 view
+read-back with both families of models, the bias check and its bad-input
+test. Its first run failed in the floorplan check, whose test for wires
+above TopMetal1 had never met a routed database and called a method that
+``dbWire`` does not have. That test now walks each wire with the wire
+decoder. It has not been seen to fail on a wire above TopMetal1.
+
+Before and after
+----------------
+
+Release 1.0 is this run's rebuild, whose sign-off figures equal run 011's.
+Slack is sign-off's, bias is seed 1 unless named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - bias RMS, largest, mean (quarter samples)
+     - 1.059, 2.129, +0.180
+     - 0.221, 0.862, +0.009
+   * - peaks at t mod 4 = 0, 1, 2, 3
+     - 0.1%, 0.0%, 100.0%, 0.0%
+     - 11.1%, 23.3%, 39.1%, 26.4%
+   * - bias, development seeds 2 to 9, pooled RMS, worst largest, worst share
+     - 1.070, 2.390, 100.0%
+     - 0.214, 0.946, 39.3%
+   * - setup func slow, fast
+     - +0.050, +3.078 ns
+     - +0.047, +3.074 ns
+   * - hold func fast, slow
+     - +0.061, +0.278 ns
+     - +0.071, +0.276 ns
+   * - setup shift slow, fast
+     - +18.836, +19.554 ns
+     - +18.836, +19.554 ns
+   * - hold shift fast, slow
+     - +0.061, +0.278 ns
+     - +0.071, +0.276 ns
+   * - clk_core skew slow, fast, extracted ECO layout (project script)
+     - 0.428, 0.200 ns
+     - 0.427, 0.200 ns
+   * - stage balance, extracted ECO layout
+     - 1.067 ns
+     - 1.057 ns
+   * - worst clock-pin slew, typical
+     - 108.97 ps
+     - 108.96 ps
+   * - cells added, removed, resized, moved (sign-off frozen)
+     -
+     - 1,477, 611, 1, 1
+   * - nets rerouted (sign-off frozen)
+     -
+     - 2,526
+   * - logic cells (sign-off size)
+     - 50,288
+     - 50,419
+   * - standard-cell and SRAM area
+     - 864,433 um2
+     - 873,093 um2
+   * - power on the workload
+     - 16.556 mW
+     - 16.578 mW
+   * - IR drop
+     - 0.055%
+     - 0.068%
+
+The ECO's own stages took 147 s (register compare), 1,178 s (cone
+replacement), 44 s (extraction) and 1,074 s (repair), and the ECO database's
+sign-off 40 minutes, at 8 threads and 8 jobs beside other runs.
+
+.. image:: figures/eco1-012.png
+
+Not done in this run
+--------------------
+
+* The closing run, ``make signoff`` from an empty build folder at one
+  commit in one piece, which runs release 1.0 and then release 1.1. The
+  ECO stages here ran stage by stage while their scripts changed, and the
+  cone stage ran by hand into a separate folder before its result was
+  copied into the build.
+* The release verdict, ``signoff run signoff/baarn_rtt_eco1.toml --release``,
+  on this build had not ended when this record was written.

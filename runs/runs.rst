@@ -131,3 +131,14 @@ placement report's standard-cell area plus the 412,060 um2 of the SRAMs.
      - 0 (router and sign-off)
      - 1,273,610 before the ECO
      - :doc:`011-release`
+   * - 012
+     - 609a827
+     - release 1.0 rebuilt from empty (SIGNOFF PASS), then the release 1.1
+       ECO stage by stage on it, SIGNOFF PASS ``baarn_rtt_eco1``
+     - +0.047 (sign-off)
+     - 0.000
+     - +0.071 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 1,285,153 after the ECO (sign-off)
+     - :doc:`012-replica-eco`

@@ -159,9 +159,11 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            set layer [$shape getTechLayer]
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op ni {0 1 2 3}} continue
+            set layer [$decoder getLayer]
             if {[$layer getRoutingLevel] > $top_layer} { fail "[$net getName] is routed on [$layer getName]"; break }
         }
     }

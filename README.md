@@ -38,14 +38,54 @@ Bias over 2,000 random model steps (`make replica-bias-check`, run 012):
 | 2 to 9 (choice of table), worst seed | 1.1 | 0.219 | 0.946 | +0.019 | 39.3% |
 | target | | at most 0.5 | at most 1.5 | | at most 50% |
 
-Status at this commit (run 012, [runs/012-replica-eco.rst](runs/012-replica-eco.rst)):
-release 1.0 was rebuilt from an empty build folder on this machine and
-signed off again with the same figures, and the ECO ran stage by stage on
-that build. Its sign-off and the project's checks on the ECO database are
-recorded in run 012. The closing run of release 1.1, `make signoff` from an
-empty build folder at one commit in one piece, and the release verdict of
-`signoff/baarn_rtt_eco1.toml` have not run yet, so release 1.1 is not
-signed off.
+Run 012 ([runs/012-replica-eco.rst](runs/012-replica-eco.rst)) first
+rebuilt release 1.0 on this machine from an empty build folder at commit
+7914286 (`SIGNOFF PASS baarn_rtt: 29 passed`, every figure as in run 011),
+then ran the ECO stage by stage on that build while its scripts were
+written. On the ECO database, at commit 609a827, `signoff run
+signoff/baarn_rtt_eco1.toml` gave `SIGNOFF PASS baarn_rtt_eco1: 30 passed`
+(frozen included: ports, pins, pin order, outline and clock tree unchanged),
+and `make eco1-checks` passed every project check once the floorplan check
+could read a routed database.
+
+Closed for release 1.1 in run 012:
+
+* The bias targets, on seed 1 run once after the table was chosen on seeds
+  2 to 9 (table above), and their check in `make signoff` and CI, seen to
+  fail on the release 1.0 table.
+* The register compare: exactly the 32 replica word registers differ, by
+  proof over all 12,545 compare points, and no clock-gate enable or
+  correlator register.
+* The ECO stage on release 1.0's database: 1,393 cells added and 611
+  removed by the cone replacement, 84 hold delay cells and one gate sized
+  up by repair, every clock wire, clock-tree cell and register where it
+  was, 0 route violations.
+* Sign-off of `baarn_rtt_eco1` and every project check of release 1.0
+  run again on the ECO database in folders of their own, the 1.1 views
+  with shift-mode models read back.
+
+Open for release 1.1:
+
+* The closing run: `make signoff` from an empty build folder at one
+  commit in one piece, which signs off release 1.0 and then release 1.1.
+  Run 012's ECO ran stage by stage, and its cone stage by hand into another
+  folder. Release 1.1 is not signed off until that run passes.
+* The release verdict of `signoff/baarn_rtt_eco1.toml`, on the closing build.
+* The floorplan check's test for wires above TopMetal1 has not been seen
+  to fail on a bad database.
+
+| Target | Limit | Release 1.1 (run 012) | Release 1.0 (run 011) |
+| --- | --- | --- | --- |
+| Bias, seed 1: RMS, largest, most peaks on one phase | 0.5, 1.5 quarter samples, 50% | 0.221, 0.862, 39.1% | 1.059, 2.129, 100.0% (run 012) |
+| Setup, both modes, every corner | met | +0.047 ns (sign-off) | +0.050 ns |
+| Hold, both modes, every corner | met | +0.071 ns (sign-off) | +0.061 ns |
+| Skew on clk_core | 0.6 ns | 0.427 ns slow, 0.200 ns fast, extracted ECO layout | 0.428, 0.200 ns |
+| Stage balance | within 1.5 ns | 1.057 ns, extracted ECO layout | 1.067 ns |
+| Fanout after placement | at most 20 | no net over 20 on the ECO database | 8 |
+| Static IR drop | 3% per rail | 0.068% | 0.055% |
+| Latency, deadline, sample rate | 20 cycles, 24,000 ns, 8,000 ksps | 11 cycles, 20,943 ns, 20,560 ksps | the same |
+| Cells | about 31,000 (estimate); planned 50,304 | 50,419 logic cells (sign-off size) | 50,288 |
+| Die, pins, pin order, clock tree | those of release 1.0 | unchanged (sign-off frozen) | |
 
 ## Release 1.0
 
@@ -55,8 +95,10 @@ empty build folder in one piece gave `SIGNOFF PASS baarn_rtt: 29 passed`
 with every script of the project's own passing, and `signoff run
 signoff/baarn_rtt.toml --release` on the same build gave `SIGNOFF PASS
 baarn_rtt: 30 passed`.
-Later commits change only documents, run records and make's help text,
-which leave every built view as it is. The RTL is frozen at commit 166aea5.
+Later commits add release 1.1 and change the project's checks, make files
+and documents, but none of release 1.0's RTL, model, cases, bench or stage
+scripts. Run 012 rebuilt release 1.0 at commit 7914286 from an empty build
+folder and signed it off again with every figure as in run 011. The RTL is frozen at commit 166aea5.
 Figures below name their run (`runs/`) and commit. The block is flat, so no
 timing across levels applies.
 
@@ -99,10 +141,9 @@ known weaknesses below stand.
 Known weaknesses:
 
 * The replica table biases the fitted time (R16): `make replica-bias` gives
-  an RMS error of 1.06 and a largest error of 2.13 quarter samples over
-  2,000 random model steps (seed 1, run 010). Accuracy is not a target of the
-  specification. The table change is left for a functional ECO after the
-  release.
+  an RMS error of 1.059 and a largest error of 2.129 quarter samples over
+  2,000 random model steps (seed 1, run 012). Release 1.1 changes the table
+  and replica word 0 to bring it within its targets.
 * The clock tree's estimate still differs from extraction by about 0.08 ns
   from register to register (standard deviation), and by 0.2 ns on the
   leaves of the replica word register (run 010's layout, which run 011
