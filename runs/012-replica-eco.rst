@@ -289,7 +289,10 @@ read-back with both families of models, the bias check and its bad-input
 test. Its first run failed in the floorplan check, whose test for wires
 above TopMetal1 had never met a routed database and called a method that
 ``dbWire`` does not have. That test now walks each wire with the wire
-decoder. It has not been seen to fail on a wire above TopMetal1.
+decoder, and ``make flow-tests`` has a new case, a placed database with one
+signal wire on TopMetal2, on which it fails as it should::
+
+    flow tests: wire_above detected (is routed on TopMetal2)
 
 Before and after
 ----------------
@@ -366,5 +369,14 @@ Not done in this run
   ECO stages here ran stage by stage while their scripts changed, and the
   cone stage ran by hand into a separate folder before its result was
   copied into the build.
-* The release verdict, ``signoff run signoff/baarn_rtt_eco1.toml --release``,
-  on this build had not ended when this record was written.
+
+The release bars were tried on this build as well, at commit 6c10b41::
+
+    SIGNOFF PASS baarn_rtt_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` passed there, every figure within 2% of the rows just recorded.
+The release verdict that counts is the one on the closing build.
+
+CI (``make ci`` in a fresh clone with an empty ``HOME``, 4 threads) passed
+on 609a827 in about 19 minutes and on 6c10b41 in about 24 minutes, both
+while the machine ran sign-off beside it.

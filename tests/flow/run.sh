@@ -46,10 +46,12 @@ echo "flow tests: building bad inputs in $work"
 breaks tests/flow/bad_floorplan.tcl "$out/place.odb" "$work/bad_floorplan.odb"
 breaks tests/flow/break_supply.tcl "$out/pdn.odb" "$work/break_supply.odb"
 breaks tests/flow/break_chain.tcl "$out/place.odb" "$work/break_chain.odb"
+breaks tests/flow/wire_above.tcl "$out/place.odb" "$work/wire_above.odb"
 
 expect macro_overlap "overlaps" env CHECK_DB="$work/bad_floorplan.odb" "${openroad_run[@]}" scripts/check_floorplan.tcl
 expect macro_facing "pins do not face the logic\|pins miss the logic" env CHECK_DB="$work/bad_floorplan.odb" "${openroad_run[@]}" scripts/check_floorplan.tcl
 expect modem_pin_edge "mdm_valid is at" env CHECK_DB="$work/bad_floorplan.odb" "${openroad_run[@]}" scripts/check_floorplan.tcl
+expect wire_above "is routed on TopMetal2" env CHECK_DB="$work/wire_above.odb" "${openroad_run[@]}" scripts/check_floorplan.tcl
 expect supply_pin "is not on VDD" env CHECK_DB="$work/break_supply.odb" "${openroad_run[@]}" scripts/check_supply.tcl
 expect scan_chain "chain 3 forks or stops" env CHECK_DB="$work/break_chain.odb" "${openroad_run[@]}" scripts/check_scan_chains.tcl
 expect unmatched_sdc "does not read cleanly" env CHECK_DB="$out/place.odb" FLOW_SDC=tests/flow/unmatched.sdc "${openroad_run[@]}" scripts/check_sdc.tcl

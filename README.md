@@ -35,7 +35,7 @@ Bias over 2,000 random model steps (`make replica-bias-check`, run 012):
 | --- | --- | --- | --- | --- | --- |
 | 1 (the measure) | 1.0 | 1.059 | 2.129 | +0.180 | 100.0% (t = 2 mod 4) |
 | 1 (the measure, run once) | 1.1 | 0.221 | 0.862 | +0.009 | 39.1% |
-| 2 to 9 (choice of table), worst seed | 1.1 | 0.219 | 0.946 | +0.019 | 39.3% |
+| 2 to 9 (choice of table), worst seed in each column | 1.1 | 0.219 | 0.946 | +0.019 | 39.3% |
 | target | | at most 0.5 | at most 1.5 | | at most 50% |
 
 Run 012 ([runs/012-replica-eco.rst](runs/012-replica-eco.rst)) first
@@ -70,9 +70,10 @@ Open for release 1.1:
   commit in one piece, which signs off release 1.0 and then release 1.1.
   Run 012's ECO ran stage by stage, and its cone stage by hand into another
   folder. Release 1.1 is not signed off until that run passes.
-* The release verdict of `signoff/baarn_rtt_eco1.toml`, on the closing build.
-* The floorplan check's test for wires above TopMetal1 has not been seen
-  to fail on a bad database.
+* The release verdict of `signoff/baarn_rtt_eco1.toml` on the closing
+  build. On run 012's build, at commit 6c10b41, `signoff run
+  signoff/baarn_rtt_eco1.toml --release` gave `SIGNOFF PASS
+  baarn_rtt_eco1: 31 passed`.
 
 | Target | Limit | Release 1.1 (run 012) | Release 1.0 (run 011) |
 | --- | --- | --- | --- |
