@@ -160,7 +160,8 @@ A row whose test has not run yet says so.
        one phase (run 012).
      - ``make replica-bias-check`` in the patched copy, in ``make signoff``
        and CI, and ``make replica-bias-tests``, which shows the check
-       failing on the release 1.0 table; pass (run 012)
+       failing on the release 1.0 table; pass (run 012, and the closing
+       run 013)
    * - E1
      - The outputs of the window and settled registers feed all four phases
        of the replica word's cone, and also their own shift, the settled
@@ -173,7 +174,7 @@ A row whose test has not run yet says so.
        left without a load, stopping at registers, ports, tie cells and
        clock gates.
      - sign-off structure and equiv on ``baarn_rtt_eco1``, and the scan
-       shift simulation on the ECO database; pass (run 012)
+       shift simulation on the ECO database; pass (runs 012 and 013)
    * - E2
      - The project's scan, fanout, supply, SDC, skew, stage-balance and
        view checks read release 1.0's database, and sign-off holds scan
@@ -183,7 +184,8 @@ A row whose test has not run yet says so.
        ``make eco1-checks``, with folders of its own, and the 1.1 views go
        to ``build/eco1/flow/handoff``.
      - ``make eco1-checks`` in ``make signoff``; pass (run 012, after the
-       floorplan check learned to read a routed database)
+       floorplan check learned to read a routed database, and the closing
+       run 013 from an empty build folder)
    * - E3
      - Release 1.0 has +0.050 ns of setup and +0.061 ns of hold, and the
        new cone sits beside replica bank 0's read path. The router moves
@@ -196,7 +198,7 @@ A row whose test has not run yet says so.
        margins (0.15 ns setup, 0.1 ns hold) is repaired, wherever it is.
      - sign-off slack on ``baarn_rtt_eco1`` (+0.047 ns setup, +0.071 ns
        hold), and the skew and stage-balance scripts on the extracted ECO
-       layout; pass (run 012)
+       layout; pass (runs 012 and 013)
    * - E4
      - The bias script defaults to seed 1, so projections taken from its
        draws, and a ranking of candidates on it, would fit the table to the
@@ -206,7 +208,7 @@ A row whose test has not run yet says so.
        Candidates were ranked on seeds 2 to 9 only, and seed 1 was run once
        on the chosen table.
      - run 012's record, with the development and seed 1 figures side by
-       side
+       side, and run 013's, which repeats both on the closing build
    * - E5
      - A fix at the start or end of the replica (writing word 4N, say)
        changes the range and write-enable logic, the clock-gate enable and
@@ -219,5 +221,5 @@ A row whose test has not run yet says so.
        the list reaches a clock-gate enable or ``u_correlator``. The word 0
        fix changes ``word_next`` alone, so the list holds only the replica
        word register.
-     - the register list in run 012's record (the 32 bits of
-       ``rep_wdata``), and sign-off equiv on ``baarn_rtt_eco1``; pass
+     - the register list in the records of runs 012 and 013 (the 32 bits
+       of ``rep_wdata``), and sign-off equiv on ``baarn_rtt_eco1``; pass

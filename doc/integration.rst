@@ -6,7 +6,7 @@ chip. It sits between the modem to the north and the application subsystem
 to the south, and it uses Metal1 to TopMetal1. TopMetal2 is left to the top
 level, including over the block. The figures on this page come from run 011
 (``runs/011-release.rst``) unless another run is named. Release 1.1's come
-from run 012.
+from its closing run, run 013, which repeats run 012's.
 
 Release 1.1
 -----------
@@ -37,7 +37,7 @@ release 1.0's, plus timing models of shift mode:
        session of its own on its corner's SPEF
 
 The view check reads both families of models, functional and shift, with
-the same rules. In run 012 the shift models carry the same clock insertion
+the same rules. In run 013 the shift models carry the same clock insertion
 delays as the functional ones (clk_core 2.73 to 3.12 ns slow and 1.20 to
 1.41 ns fast, clk_reg 0.72 to 0.79 ns and 0.32 to 0.35 ns), since the clock
 trees are the same. Release 1.0's views stay as they were and describe
@@ -338,7 +338,7 @@ Known weaknesses
 * Release 1.0's replica table biases the fitted time (review finding R16).
   Over 2,000 random model steps the error is 1.059 quarter samples RMS and
   2.129 at most (seed 1, run 012). Release 1.1 brings it to 0.221 RMS and
-  0.862 at most.
+  0.862 at most (run 013).
 * Three mutants survive the testbench, each read as invisible at the ports:
   lane 4's enable for point 34 in the last pass, the capture write enable
   without its reset, and the register file's half select loaded on other

@@ -271,7 +271,8 @@ replica ends four or more positions before the waveform does. Leaving word
      - 18.1%, 29.4%, 20.9%, 31.6%
 
 A quarter sample is 31.25 ns, so release 1.1's RMS error at seed 1 is
-6.9 ns. The figures are from run 012.
+6.9 ns. The figures are from run 012, and the closing run 013 repeats
+the seed 1 and seed 2 to 9 rows.
 
 Correlation
 ~~~~~~~~~~~

@@ -345,7 +345,7 @@ Slack is sign-off's, bias is seed 1 unless named.
    * - logic cells (sign-off size)
      - 50,288
      - 50,419
-   * - standard-cell and SRAM area
+   * - standard-cell area, SRAMs aside (sign-off)
      - 864,433 um2
      - 873,093 um2
    * - power on the workload

@@ -142,3 +142,15 @@ placement report's standard-cell area plus the 412,060 um2 of the SRAMs.
      - 0 (router and sign-off)
      - 1,285,153 after the ECO (sign-off)
      - :doc:`012-replica-eco`
+   * - 013
+     - 60f9e53
+     - closing run of release 1.1 from empty, in one piece: SIGNOFF PASS
+       ``baarn_rtt`` and ``baarn_rtt_eco1``, every project check on both
+       databases, release bars on ``baarn_rtt_eco1``
+     - +0.047 (sign-off)
+     - 0.000
+     - +0.071 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 1,285,153 after the ECO
+     - :doc:`013-closing-run`

@@ -15,10 +15,12 @@ its ports and registers in [doc/interface.rst](doc/interface.rst), the
 review findings in [doc/design_review.rst](doc/design_review.rst), and the
 hand-off views in [doc/integration.rst](doc/integration.rst).
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-Release 1.1 changes the replica table as a functional ECO on release 1.0's
-routed database (review finding R16 and rows E1 to E5 of
+Release 1.1 is commit 60f9e53, signed off by run 013
+([runs/013-closing-run.rst](runs/013-closing-run.rst)). It changes the
+replica table as a functional ECO on release 1.0's routed database (review
+finding R16 and rows E1 to E5 of
 [doc/design_review.rst](doc/design_review.rst)). It changes 24 table
 entries, so that every replica phase correlates with the same gain, and
 leaves replica word 0 zero, because the waveform's start reached it only on
@@ -29,29 +31,31 @@ replica word registers in release 1.0's database, with every port, pin,
 clock-tree cell and clock wire kept, and `signoff/baarn_rtt_eco1.toml`
 signs it off with the same locked limits and a `[frozen]` table.
 
-Bias over 2,000 random model steps (`make replica-bias-check`, run 012):
+Run 013 ran `make signoff THREADS=8 SIGNOFF_JOBS=8` in a fresh clone at
+60f9e53 from an empty build folder, in one piece (2 h 47 min). It gave
+`SIGNOFF PASS baarn_rtt: 29 passed`, then `SIGNOFF PASS baarn_rtt_eco1: 30
+passed` with frozen included (ports, pins, pin order, outline and clock
+tree unchanged), and `make signoff: every check passed`, so every project
+script passed on both databases, the bias check included. `signoff run
+signoff/baarn_rtt_eco1.toml --release` on the same build gave
+`SIGNOFF PASS baarn_rtt_eco1: 31 passed; not applicable: rebuilt,
+levels, faults`. Run 012 records how the table was chosen and how the ECO
+stages were developed, and its ECO database is the same as run 013's.
+
+Bias over 2,000 random model steps (`make replica-bias-check`, runs 012 and
+013):
 
 | Seed | Release | RMS (quarter samples) | Largest | Mean | Most peaks on one phase |
 | --- | --- | --- | --- | --- | --- |
 | 1 (the measure) | 1.0 | 1.059 | 2.129 | +0.180 | 100.0% (t = 2 mod 4) |
-| 1 (the measure, run once) | 1.1 | 0.221 | 0.862 | +0.009 | 39.1% |
+| 1 (the measure, run after the choice) | 1.1 | 0.221 | 0.862 | +0.009 | 39.1% |
 | 2 to 9 (choice of table), worst seed in each column | 1.1 | 0.219 | 0.946 | +0.019 | 39.3% |
 | target | | at most 0.5 | at most 1.5 | | at most 50% |
 
-Run 012 ([runs/012-replica-eco.rst](runs/012-replica-eco.rst)) first
-rebuilt release 1.0 on this machine from an empty build folder at commit
-7914286 (`SIGNOFF PASS baarn_rtt: 29 passed`, every figure as in run 011),
-then ran the ECO stage by stage on that build while its scripts were
-written. On the ECO database, at commit 609a827, `signoff run
-signoff/baarn_rtt_eco1.toml` gave `SIGNOFF PASS baarn_rtt_eco1: 30 passed`
-(frozen included: ports, pins, pin order, outline and clock tree unchanged),
-and `make eco1-checks` passed every project check once the floorplan check
-could read a routed database.
+Closed for release 1.1:
 
-Closed for release 1.1 in run 012:
-
-* The bias targets, on seed 1 run once after the table was chosen on seeds
-  2 to 9 (table above), and their check in `make signoff` and CI, seen to
+* The bias targets, on seed 1 run after the table was chosen on seeds 2
+  to 9 (table above), and their check in `make signoff` and CI, seen to
   fail on the release 1.0 table.
 * The register compare: exactly the 32 replica word registers differ, by
   proof over all 12,545 compare points, and no clock-gate enable or
@@ -62,20 +66,20 @@ Closed for release 1.1 in run 012:
   was, 0 route violations.
 * Sign-off of `baarn_rtt_eco1` and every project check of release 1.0
   run again on the ECO database in folders of their own, the 1.1 views
-  with shift-mode models read back.
+  with shift-mode models read back, in the closing run from an empty
+  build folder.
+* The release bars on the closing build.
+* CI (`make ci`) on 60f9e53 in a fresh clone with an empty `HOME`, 19
+  minutes at 4 threads.
 
-Open for release 1.1:
+Open for release 1.1: nothing that sign-off or a target of the
+specification holds. The known weaknesses and the unchecked items of
+release 1.0 below stand for release 1.1 too, except the replica bias,
+which release 1.1 removes. The bias is checked on the model, which the
+bench holds bit-exact to the RTL on the patched cases, and not on the
+netlist by itself.
 
-* The closing run: `make signoff` from an empty build folder at one
-  commit in one piece, which signs off release 1.0 and then release 1.1.
-  Run 012's ECO ran stage by stage, and its cone stage by hand into another
-  folder. Release 1.1 is not signed off until that run passes.
-* The release verdict of `signoff/baarn_rtt_eco1.toml` on the closing
-  build. On run 012's build, at commit 6c10b41, `signoff run
-  signoff/baarn_rtt_eco1.toml --release` gave `SIGNOFF PASS
-  baarn_rtt_eco1: 31 passed`.
-
-| Target | Limit | Release 1.1 (run 012) | Release 1.0 (run 011) |
+| Target | Limit | Release 1.1 (run 013) | Release 1.0 (run 011) |
 | --- | --- | --- | --- |
 | Bias, seed 1: RMS, largest, most peaks on one phase | 0.5, 1.5 quarter samples, 50% | 0.221, 0.862, 39.1% | 1.059, 2.129, 100.0% (run 012) |
 | Setup, both modes, every corner | met | +0.047 ns (sign-off) | +0.050 ns |
@@ -98,8 +102,10 @@ signoff/baarn_rtt.toml --release` on the same build gave `SIGNOFF PASS
 baarn_rtt: 30 passed`.
 Later commits add release 1.1 and change the project's checks, make files
 and documents, but none of release 1.0's RTL, model, cases, bench or stage
-scripts. Run 012 rebuilt release 1.0 at commit 7914286 from an empty build
-folder and signed it off again with every figure as in run 011. The RTL is frozen at commit 166aea5.
+scripts. Runs 012 and 013 rebuilt release 1.0 from an empty build folder,
+at commits 7914286 and 60f9e53, and signed it off again with every
+sign-off figure as in run 011. Their skew script printed 0.199 ns at the
+fast corner, where run 011's printed 0.200 ns. The RTL is frozen at commit 166aea5.
 Figures below name their run (`runs/`) and commit. The block is flat, so no
 timing across levels applies.
 
@@ -144,7 +150,7 @@ Known weaknesses:
 * The replica table biases the fitted time (R16): `make replica-bias` gives
   an RMS error of 1.059 and a largest error of 2.129 quarter samples over
   2,000 random model steps (seed 1, run 012). Release 1.1 changes the table
-  and replica word 0 to bring it within its targets.
+  and replica word 0 and brings it within its targets (run 013).
 * The clock tree's estimate still differs from extraction by about 0.08 ns
   from register to register (standard deviation), and by 0.2 ns on the
   leaves of the replica word register (run 010's layout, which run 011
