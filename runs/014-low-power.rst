@@ -349,12 +349,40 @@ on the third layout's clock-tree database that stage took 4 min 43 s::
     grt: setup -0.382 ns and -1.323 ns total at slow, hold 0.042 ns at fast
 
 which is the first layout's state at the same stage (-0.383 ns, hold
-+0.028 ns). The routed result of the third layout is not in this record.
++0.028 ns).
+
+The third layout was then built again from an empty build folder at commit
+fa35996, as part of a ``make signoff THREADS=8 SIGNOFF_JOBS=8`` started with
+an empty ``HOME``. Every stage up to the clock tree repeated the figures
+above, and detailed routing and the final stage completed
+(``runs/figures/final-014-layout3.png``)::
+
+    drt: setup 0.092 ns and 0.000 ns total at slow, hold -0.191 ns at fast, from global routes
+    eco: before, setup 0.054 ns at slow, hold -0.004 ns at fast, 0 slew and capacitance misses
+    eco: clk_core mean arrival 3.141 and 2.935 ns slow, 1.309 and 1.246 ns fast (weak and strong driver)
+    eco: clk_reg mean arrival 0.942 and 0.850 ns slow, 0.392 and 0.359 ns fast (weak and strong driver)
+
+So on the routed third layout's extraction every mean arrival is within
+0.1 ns of release 1.1's, with 0.091 ns as the worst of the four on
+``clk_core`` and 0.090 ns on ``clk_reg``, and the root trim finds no change
+that does better. The ECO stage then stopped::
+
+    Error: eco.tcl, 192 eco: the slow clock pin _198910_/CLK has no driver that can be sized up
+
+The pin is a lane-0 register on ``clknet_3_2_0_u_correlator.u_lane[0].lane_clk``,
+whose driver is not one of the cells that the ECO sizes up to
+``sg13g2_buf_8`` (``sg13g2_buf_1``, ``_2``, ``_4`` and the delay cell). The
+driver's cell was not read before the session ended. Until the ECO handles
+such a driver, by a buffer behind it rather than a larger cell, the third
+layout has no ECO database, no views and no sign-off run, and the closing
+``make signoff`` fails in its build step.
 
 Not run or not checked
 ----------------------
 
-* No closing run from an empty build folder, and no release verdict.
+* No closing run from an empty build folder has passed, and there is no
+  release verdict. The one started at fa35996 stopped at the third
+  layout's ECO stage, as described above.
 * The project's checks on the 1.2 database (``make lp-checks``) did not
   run, since the insertion check stopped ``make lp-prepare`` first.
 * DRC with the kit's extra rules (``signoff run

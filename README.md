@@ -70,8 +70,12 @@ about 580 um of clock wire from the port, as release 1.1's does (run 014's
 record). A second layout, with the pins at release 1.1's places, stalled
 in global route's hold repair, and a third, with a root delay set against
 both the weak driver of sign-off and the strong one of the models, had passed
-its clock-tree stage with every insertion figure within 0.1 ns when this
-section was written (run 014's record). Not run yet: the project's checks on a 1.2 database, the closing
+its clock-tree stage with every insertion figure within 0.1 ns. Rebuilt
+from an empty build folder at fa35996, the third layout routed with setup
++0.054 ns and hold -0.004 ns on its own extraction, and every mean arrival
+within 0.1 ns of release 1.1's (0.091 ns worst), but its ECO stage stopped
+on a slow lane-0 clock pin whose driver it cannot size up, so it has no
+sign-off run yet (run 014's record). Not run yet: the project's checks on a 1.2 database, the closing
 `make signoff` from an empty build folder and the release verdict. DRC
 with the kit's extra rules ran once, on the first layout's GDS, and passed
 862 rules in 67 minutes without density, which those rules do not hold.
