@@ -175,7 +175,10 @@ foreach clock_name {clk_core clk_reg} {
 # 0.24 ns at the slow corner here. A branch's delay cells stand at its root,
 # so the buffer that drives the branch's loads can face a long wire, and
 # three pins of run 014 read 178 ps at the typical corner. The driver of each
-# clock pin over 0.24 ns at the slow corner is sized up to sg13g2_buf_8.
+# clock pin over 0.24 ns at the slow corner is sized up: a sg13g2_buf_1, 2 or
+# 4 or a delay cell to sg13g2_buf_8, and a sg13g2_buf_8, which the tree stage
+# uses for its splits, to sg13g2_buf_16. Any other driver stops the stage
+# with its cell named.
 set_max_transition 0.24 [current_design]
 sta::with_output_to_variable slew_report {report_check_types -max_slew -violators}
 set_max_transition 10.0 [current_design]
@@ -185,10 +188,18 @@ foreach line [split $slew_report "\n"] {
     set pin [get_pins -quiet [string map {[ \[ ] \]} $inst_name]/CLK]
     if {![llength $pin]} { error "eco: cannot find the slow clock pin $inst_name/CLK" }
     set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
-    if {$driver eq "" || ![regexp {^sg13g2_(buf_[124]|dlygate)} [[$driver getMaster] getName]]} {
-        error "eco: the slow clock pin $inst_name/CLK has no driver that can be sized up"
+    if {$driver eq ""} { error "eco: the slow clock pin $inst_name/CLK has no driver" }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_(buf_[124]|dlygate)} $master]} {
+        set target sg13g2_buf_8
+    } elseif {$master eq "sg13g2_buf_8"} {
+        set target sg13g2_buf_16
+    } else {
+        error "eco: the slow clock pin $inst_name/CLK has a driver that cannot be sized up: [$driver getName] ($master)"
     }
-    dict set slow_clock_drivers [$driver getName] 1
+    if {[dict exists $slow_clock_drivers [$driver getName]]} continue
+    dict set slow_clock_drivers [$driver getName] $target
+    puts "eco: $inst_name/CLK at slow: driver [$driver getName] $master to $target"
 }
 puts "eco: [dict size $slow_clock_drivers] clock drivers with clock pins over 0.24 ns at slow"
 
@@ -305,8 +316,8 @@ if {$setup_before >= $setup_margin && $hold_before >= 0.0 && !$electrical_before
     }
 
     # Size up the slow clock drivers
-    foreach name [dict keys $slow_clock_drivers] {
-        replace_cell [get_cells [string map {[ \[ ] \]} $name]] sg13g2_buf_8
+    dict for {name target} $slow_clock_drivers {
+        replace_cell [get_cells [string map {[ \[ ] \]} $name]] $target
     }
     puts "eco: [dict size $slow_clock_drivers] clock drivers sized up"
 
