@@ -119,54 +119,167 @@ puts [format "eco: clk_core arrivals spread %.3f ns at slow, %d leaves to lift" 
 
 # Find how far each clock's insertion is from release 1.1's
 # The root delay of the clock-tree stage was set on estimated parasitics.
-# Here it is trimmed on extracted arrivals with both port drivers, by
-# buffers added behind the root buffer or by one root delay cell taken out,
-# whichever comes nearest to release 1.1's four figures, when the worst of
-# them is more than 0.05 ns off.
+# Here it is trimmed on extracted arrivals against release 1.1's eight
+# figures of each clock: the mean arrival with the weak and the strong port
+# driver at slow and fast, and the models' earliest and latest clock tree
+# path at slow and fast, which a top balances its tree against. The models
+# time the clock from an ideal edge at the port, so their figures are taken
+# here as the earliest and latest register arrival with the strong driver,
+# less that driver's own arrival at the root buffer's input (this timer
+# keeps a port's driving cell, so an ideal edge cannot be timed here). On
+# run 015's layout that estimate read 0.007 ns (slow) and 0.017 ns (fast)
+# below the clk_core models, since the root buffer also switches faster on
+# an ideal edge. A tree tighter
+# than release 1.1's narrows the shift that holds both its earliest and its
+# latest figure: on run 015's layout it was 0.017 to 0.064 ns at fast with
+# at most 0.089 ns at slow, which no whole buffer behind the root gives. So
+# the changes tried are buffers added behind the root buffer and a root
+# delay cell taken out, estimated from the cells' mean delays, and the root
+# buffer, the buffers of the first split or one of them sized, each timed.
+# The change with the smallest worst figure is kept when the worst figure
+# before it is more than 0.05 ns off. Sizing one buffer of the first split
+# delays only its half of the tree and widens the spread; on run 015's
+# layout that is what held the earliest figure at slow and the latest at
+# fast together.
 source flow/clock_branches.tcl
 set root_targets {
-    clk_core {weak {slow 3.23e-9 fast 1.40e-9} strong {slow 2.93e-9 fast 1.31e-9}}
-    clk_reg {weak {slow 0.93e-9 fast 0.40e-9} strong {slow 0.76e-9 fast 0.33e-9}}
+    clk_core {weak {slow 3.23e-9 fast 1.40e-9} strong {slow 2.93e-9 fast 1.31e-9}
+        min {slow 2.73416e-9 fast 1.20146e-9} max {slow 3.12384e-9 fast 1.41352e-9}}
+    clk_reg {weak {slow 0.93e-9 fast 0.40e-9} strong {slow 0.76e-9 fast 0.33e-9}
+        min {slow 0.72188e-9 fast 0.31529e-9} max {slow 0.78833e-9 fast 0.35021e-9}}
 }
+
+# The cell that the clock port drives, antenna cells aside
+proc root_cell {clock_name} {
+    foreach iterm [[[[ord::get_db_block] findBTerm $clock_name] getNet] getITerms] {
+        if {![$iterm isInputSignal] || [string match *antenna* [[[$iterm getInst] getMaster] getName]]} continue
+        return [$iterm getInst]
+    }
+    error "eco: the port $clock_name drives no cell"
+}
+
+# The buffers of the first split: from the root cell along its chain of
+# single loads to the first net with more than one load
+proc first_split {clock_name} {
+    set net [[[root_cell $clock_name] getFirstOutput] getNet]
+    while 1 {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [string match *antenna* [[[$iterm getInst] getMaster] getName]]} continue
+            lappend loads [$iterm getInst]
+        }
+        if {[llength $loads] != 1} break
+        set output [[lindex $loads 0] getFirstOutput]
+        if {$output eq "NULL" || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} { return {} }
+        set net [$output getNet]
+    }
+    set split {}
+    foreach inst $loads {
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend split [$inst getName] }
+    }
+    return $split
+}
+
+# The eight figures of a clock, in seconds
+proc insertion_figures {clock_name} {
+    set figures [driven_means $clock_name]
+    set root [root_cell $clock_name]
+    set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports $clock_name]
+    set arrivals [clock_arrivals $clock_name]
+    set edge [corner_arrivals [get_pins [string map {[ \[ ] \]} [$root getName]]/A] $clock_name]
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports $clock_name]
+    foreach corner {slow fast} {
+        set values {}
+        dict for {pin found} $arrivals { lappend values [dict get $found $corner] }
+        dict set figures min $corner [expr {[tcl::mathfunc::min {*}$values] - [dict get $edge $corner]}]
+        dict set figures max $corner [expr {[tcl::mathfunc::max {*}$values] - [dict get $edge $corner]}]
+    }
+    return $figures
+}
+
+# The worst distance of the figures, shifted, from the clock's targets
+proc insertion_error {clock_name figures slow fast} {
+    set error 0.0
+    foreach kind {weak strong min max} {
+        foreach corner {slow fast} {
+            set shift [expr {$corner eq "slow" ? $slow : $fast}]
+            set error [expr {max($error, abs([dict get $figures $kind $corner] + $shift - [dict get $::root_targets $clock_name $kind $corner]))}]
+        }
+    }
+    return $error
+}
+
+proc insertion_line {figures} {
+    set line ""
+    foreach kind {weak strong min max} {
+        append line [format " %s %.3f/%.3f" $kind [expr {[dict get $figures $kind slow] * 1e9}] [expr {[dict get $figures $kind fast] * 1e9}]]
+    }
+    return [string trim $line]
+}
+
 set delays [cell_delays clock_ clk_core]
 set root_trims {}
 foreach clock_name {clk_core clk_reg} {
-    set means [driven_means $clock_name]
-    set needs {}
-    foreach driver {weak strong} {
-        foreach corner {slow fast} {
-            dict set needs $driver $corner [expr {[dict get $root_targets $clock_name $driver $corner] - [dict get $means $driver $corner]}]
-        }
-    }
-    puts [format "eco: %s mean arrival %.3f and %.3f ns slow, %.3f and %.3f ns fast (weak and strong driver)" $clock_name \
-        [expr {[dict get $means weak slow] * 1e9}] [expr {[dict get $means strong slow] * 1e9}] \
-        [expr {[dict get $means weak fast] * 1e9}] [expr {[dict get $means strong fast] * 1e9}]]
+    set figures [insertion_figures $clock_name]
+    puts "eco: $clock_name insertion, slow/fast ns: [insertion_line $figures]"
+    set before [insertion_error $clock_name $figures 0.0 0.0]
 
-    # Score each change by its worst figure
-    set changes [list [list add 0 0.0 0.0]]
+    # Estimated changes: root buffers added or a root delay cell taken out
+    set changes {}
     foreach count {1 2 3} {
-        lappend changes [list add $count [expr {$count * [dict get $delays sg13g2_buf_4 slow]}] \
-            [expr {$count * [dict get $delays sg13g2_buf_4 fast]}]]
+        lappend changes [list add $count [insertion_error $clock_name $figures \
+            [expr {$count * [dict get $delays sg13g2_buf_4 slow]}] [expr {$count * [dict get $delays sg13g2_buf_4 fast]}]]]
     }
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {![string match clock_root* [$inst getName]]} continue
         if {![dict exists [corner_arrivals [get_pins [$inst getName]/X] $clock_name] slow]} continue
         set master [[$inst getMaster] getName]
-        lappend changes [list remove $inst [expr {-[dict get $delays $master slow]}] [expr {-[dict get $delays $master fast]}]]
+        lappend changes [list remove $inst [insertion_error $clock_name $figures \
+            [expr {-[dict get $delays $master slow]}] [expr {-[dict get $delays $master fast]}]]]
     }
-    set best {}
-    foreach change $changes {
-        lassign $change kind what slow fast
-        set error 0.0
-        foreach driver {weak strong} {
-            set error [expr {max($error, abs($slow - [dict get $needs $driver slow]), abs($fast - [dict get $needs $driver fast]))}]
+
+    # Timed changes: the root buffer or the first split sized
+    set sizings {}
+    set root [[root_cell $clock_name] getName]
+    foreach master {sg13g2_buf_8 sg13g2_buf_4} { lappend sizings [list $root $master] }
+    set split [first_split $clock_name]
+    if {[llength $split]} {
+        foreach master {sg13g2_buf_16 sg13g2_buf_4 sg13g2_buf_2} {
+            set sizing {}
+            foreach name $split { lappend sizing $name $master }
+            lappend sizings $sizing
         }
-        if {$kind eq "add" && $what == 0} { set before $error }
-        if {![llength $best] || $error < [lindex $best 0] - 0.01e-9} { set best [list $error $kind $what] }
+        if {[llength $split] <= 4} {
+            foreach name $split {
+                foreach master {sg13g2_buf_4 sg13g2_buf_2} { lappend sizings [list $name $master] }
+            }
+        }
     }
-    lassign $best error kind what
-    puts [format "eco: %s worst of four %.3f ns off release 1.1, %.3f ns after the best change" $clock_name \
-        [expr {$before * 1e9}] [expr {$error * 1e9}]]
+    foreach sizing $sizings {
+        set kept {}
+        set same 1
+        foreach {name master} $sizing {
+            set cell [get_cells [string map {[ \[ ] \]} $name]]
+            set old [[[$block findInst $name] getMaster] getName]
+            if {$old ne $master} { set same 0 }
+            lappend kept $name $old
+        }
+        if {$same} continue
+        foreach {name master} $sizing { replace_cell [get_cells [string map {[ \[ ] \]} $name]] $master }
+        set sized [insertion_figures $clock_name]
+        foreach {name master} $kept { replace_cell [get_cells [string map {[ \[ ] \]} $name]] $master }
+        set error [insertion_error $clock_name $sized 0.0 0.0]
+        puts [format "eco: %s sizing %s: worst %.3f ns, %s" $clock_name $sizing [expr {$error * 1e9}] [insertion_line $sized]]
+        lappend changes [list size $sizing $error]
+    }
+
+    set best [list add 0 $before]
+    foreach change $changes {
+        if {[lindex $change 2] < [lindex $best 2]} { set best $change }
+    }
+    lassign $best kind what error
+    puts [format "eco: %s worst of eight %.3f ns off release 1.1, %.3f ns after the best change (%s)" $clock_name \
+        [expr {$before * 1e9}] [expr {$error * 1e9}] $kind]
     if {$before > 0.05e-9 && !($kind eq "add" && $what == 0)} { dict set root_trims $clock_name [list $kind $what] }
 }
 
@@ -297,8 +410,13 @@ if {$setup_before >= $setup_margin && $hold_before >= 0.0 && !$electrical_before
     # A cell comes out by joining its loads to its input.
     dict for {clock_name trim} $root_trims {
         lassign $trim kind what
+        if {$kind eq "size"} {
+            foreach {name master} $what { replace_cell [get_cells [string map {[ \[ ] \]} $name]] $master }
+            puts "eco: $clock_name tree sized: $what"
+            continue
+        }
         if {$kind eq "add"} {
-            set root [[lindex [[[$block findBTerm $clock_name] getNet] getITerms] 0] getInst]
+            set root [root_cell $clock_name]
             delay_net [[$root getFirstOutput] getNet] [lrepeat $what sg13g2_buf_4] 1 clock_root_eco
             puts "eco: $clock_name root delayed by $what buffers"
             continue
@@ -349,7 +467,15 @@ if {$setup_before >= $setup_margin && $hold_before >= 0.0 && !$electrical_before
     # gets 0.15 ns, because sign-off times the slow corner with 12% more
     # capacitance than this extraction, and a margin of 0.02 ns left four
     # SRAM read paths 0.057 ns short there.
+    # The input ports' nets are held out of the repair. A port's buffer can
+    # stand over 200 um from its pin (mdm_seq[55]'s, 237 um in run 015), and
+    # run 015's repair put a hold delay cell at its input, whose gate then
+    # failed the antenna ratio on that Metal2 run (398 against 200) through
+    # three diode rounds. Hold delay goes behind the port's buffer instead.
+    set port_nets [get_nets -quiet -of_objects [all_inputs -no_clocks]]
+    set_dont_touch $port_nets
     repair_timing -setup_margin [expr {$setup_margin * 1e9}] -hold_margin 0.1 -max_utilization 70
+    unset_dont_touch $port_nets
 
     # Legalize only the new and resized cells
     set locked {}
@@ -393,6 +519,8 @@ if {$setup_before >= $setup_margin && $hold_before >= 0.0 && !$electrical_before
         detailed_route -output_drc $reports/eco_violations.rpt -verbose 1
         puts "eco: antenna round $round rerouted"
     }
+    set antenna_nets [check_antennas -report_file $reports/eco_antennas.txt]
+    puts "eco: $antenna_nets nets over an antenna ratio after the rounds"
 
     # Fill again and join the new cells to the supplies
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
