@@ -93,6 +93,10 @@ def trace_clocks(cells):
             elif role == "gate" and pin == "CLK":
                 network[name] = ("gate", gated)
                 frontier.append((pins["GCLK"], True))
+            elif PHYSICAL.match(cell) and not any(pin in OUTPUTS for pin in pins):
+                # An antenna diode that the router's repair put on a clock
+                # net drives nothing; it stays with all other logic
+                continue
             elif role == "buffer":
                 network[name] = ("buffer", gated)
                 output = pins.get("X") or pins.get("Y")

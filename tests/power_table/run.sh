@@ -31,6 +31,11 @@ sed '1s/total_w/total/' $here/small.tsv >"$work/header.tsv"
 sed 's/^gate\tsg13g2_slgcp_1\t1e-7/gate\tsg13g2_slgcp_1\tlow/' $here/small.tsv >"$work/unread.tsv"
 printf 'stray\tsg13g2_buf_1\t0\t0\t0\t0\n' | cat $here/small.tsv - >"$work/extra.tsv"
 sed 's/\.CLK(clk_reg)/.CLK(inner)/' $here/small.v >"$work/data_clock.v"
+sed 's/^endmodule/ sg13g2_antennanp ANTENNA_1 (.A(gated_leaf));\n sg13g2_nand2_1 stray_logic (.A(gated_leaf), .B(d), .Y(q_n));\nendmodule/' \
+    $here/small.v >"$work/clock_logic.v"
+printf 'ANTENNA_1\tsg13g2_antennanp\t0\t0\t0\t0\nstray_logic\tsg13g2_nand2_1\t0\t0\t0\t0\n' | cat $here/small.tsv - >"$work/clock_logic.tsv"
+sed 's/^endmodule/ sg13g2_antennanp ANTENNA_1 (.A(gated_leaf));\nendmodule/' $here/small.v >"$work/clock_diode.v"
+printf 'ANTENNA_1\tsg13g2_antennanp\t0\t0\t0\t0\n' | cat $here/small.tsv - >"$work/clock_diode.tsv"
 
 check good pass "registers behind clock gates | 1 |" $here/small.v $here/small.tsv
 check missing_file fail "is missing" $here/small.v "$work/absent.tsv"
@@ -39,6 +44,8 @@ check header fail "does not start with the instance power header" $here/small.v 
 check unread fail "cannot read" $here/small.v "$work/unread.tsv"
 check extra fail "not in the netlist" $here/small.v "$work/extra.tsv"
 check data_clock fail "not reached from a clock port" "$work/data_clock.v" $here/small.tsv
+check clock_diode pass "registers behind clock gates | 1 |" "$work/clock_diode.v" "$work/clock_diode.tsv"
+check clock_logic fail "reaches stray_logic" "$work/clock_logic.v" "$work/clock_logic.tsv"
 
 if (( failed )); then
     echo "power table tests: FAIL"
