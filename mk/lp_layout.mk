@@ -13,6 +13,7 @@ HELP += "  lp-flow                     the 1.2 copy's flow from synthesis to the
         "  lp-handoff                  the 1.2 views, with both modes' Liberty at slow and fast, read back" \
         "  lp-checks                   the project's checks on the 1.2 database" \
         "  lp-power-table              power by part of the clock network from 1.2's sign-off power report" \
+        "  lp-compare                  sign-off figures of releases 1.1 and 1.2 side by side, from their sign-off reports" \
         "  lp-power-estimate           power estimate of the 1.2 clock-tree database on the RTL's workload activity" \
         "  power-estimate-tests        show that the power estimate fails on bad inputs" \
         "  power-table-tests           show that the power table fails on bad inputs" \
@@ -20,7 +21,7 @@ HELP += "  lp-flow                     the 1.2 copy's flow from synthesis to the
         "  lp-signoff-run              the whole sign-off run of baarn_rtt_lp and its power table" \
         "  lp-signoff                  lp-prepare, then lp-signoff-run"
 
-.PHONY: lp-flow lp-handoff lp-checks lp-power-table lp-power-estimate power-estimate-tests power-table-tests lp-prepare lp-signoff-run lp-signoff
+.PHONY: lp-flow lp-handoff lp-checks lp-power-table lp-compare lp-power-estimate power-estimate-tests power-table-tests lp-prepare lp-signoff-run lp-signoff
 
 # Flow of the copy, with the stage scripts that lp/ lays over it
 lp-flow: lp-copy
@@ -87,6 +88,11 @@ lp-power-table:
 power-table-tests:
 	tests/power_table/run.sh
 
+# Release 1.1's and 1.2's sign-off figures side by side
+lp-compare:
+	python3 scripts/compare_reports.py "Release 1.1" $(ECO1_SIGNOFF_OUT)/report.json "Release 1.2" $(LP_SIGNOFF_OUT)/report.json \
+	    --out $(LP_REPORTS)/compare_1.1.rst
+
 # Views and checks, then sign-off; every part runs before make stops
 lp-prepare:
 	@failed=""; \
@@ -99,6 +105,7 @@ lp-signoff-run:
 	@failed=""; \
 	signoff run signoff/baarn_rtt_lp.toml --out $(LP_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff"; \
 	$(MAKE) lp-power-table || failed="$$failed power_table"; \
+	$(MAKE) lp-compare || failed="$$failed compare"; \
 	if [ -n "$$failed" ]; then echo "make lp-signoff-run: failed:$$failed" >&2; exit 1; fi; \
 	echo "make lp-signoff-run: every check passed"
 

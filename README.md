@@ -19,10 +19,12 @@ hand-off views in [doc/integration.rst](doc/integration.rst).
 
 Release 1.2 is a low-power build of release 1.1's function, meant as a
 drop-in replacement with the same ports, pin shapes, pin order, outline and
-clock insertion seen from the top. It is not signed off yet: its first
-layout is run 014 ([runs/014-low-power.rst](runs/014-low-power.rst)), made
-in the project's build folder, and no closing run from an empty build folder
-has been made.
+clock insertion seen from the top. It is NOT signed off. Its figures below
+come from the closing run 015 ([runs/015-closing-run.rst](runs/015-closing-run.rst)):
+`make signoff THREADS=8 SIGNOFF_JOBS=8` in a fresh clone of commit e3a8ca5
+with an empty build folder and an empty `HOME`, 4 h 19 min. That run signed
+off releases 1.0 and 1.1 again (SIGNOFF PASS for `baarn_rtt` and
+`baarn_rtt_eco1`, `runs/signoff.csv` unchanged) and failed in its 1.2 part.
 
 Release 1.1's clock network takes 9.74 of its 16.58 mW, most of it in
 `sg13g2_buf_16` cells ahead of the clock gates that toggle every cycle
@@ -36,56 +38,61 @@ from the committed files in `lp/`:
   `lp/registers.txt` (`make lp-registers`).
 * A clock tree of `sg13g2_buf_4` and `sg13g2_buf_8` without latency
   balancing or dummy loads, balanced by branches behind the gates, and a
-  root delay that keeps each clock's mean arrival at release 1.1's
-  (`lp/flow/cts.tcl`, specification section Clock tree of release 1.2).
+  root delay that keeps each clock's insertion at release 1.1's
+  (`lp/flow/cts.tcl`, specification section Clock tree of release 1.2),
+  trimmed again on the extracted layout by the ECO (`lp/flow/eco.tcl`).
+* Signal pins at release 1.1's places from `lp/flow/pins_1.1.txt`.
 
-The first layout (run 014) signs off at 9.36 mW on the workload against the
-goal of 11.5 mW and release 1.1's 16.58 mW, with sign-off's clock group at
-3.58 mW against 9.74. Its sign-off run gave `SIGNOFF FAIL baarn_rtt_lp: 27
-passed; failed: frozen, slack, clocks`:
+Run 015's sign-off of `baarn_rtt_lp` gave `SIGNOFF FAIL: 26 passed;
+failed: frozen, antenna, slack, clocks`. Frozen, slack and clocks failed
+only because their `signoff/pending` rows had nothing left under them, so
+those rows are gone; antenna is a real miss:
 
-| Target | Limit | Release 1.2, first layout (run 014) | Release 1.1 (run 013) |
+| Target | Limit | Release 1.2 (run 015) | Release 1.1 (run 015) |
 | --- | --- | --- | --- |
-| Power on the workload | at most 11.5 mW | 9.36 mW | 16.58 mW |
-| Setup, both modes, every corner | met | -0.019 ns at slow, one input path | +0.047 ns |
-| Hold, both modes, every corner | met | +0.085 ns | +0.071 ns |
-| Clock pin slew at typical | 150 ps | 177.8 ps on 3 pins | met |
-| Pins, pin order, outline | those of release 1.1 | outline kept, 197 pins moved | |
-| Mean clock arrival, clk_core | within 0.1 ns of 3.23 / 1.40 ns | met at slow and fast (1.324 ns fast) | 3.23 / 1.40 ns |
-| Models' insertion, clk_core slow | within 0.1 ns of 2.73 to 3.12 ns | 3.03 to 3.40 ns | 2.73 to 3.12 ns |
+| Power on the workload | at most 11.5 mW | 9.49 mW (clock group 3.71) | 16.58 mW (clock group 9.74) |
+| Setup, both modes, every corner | met | +0.101 ns | +0.047 ns |
+| Hold, both modes, every corner | met | +0.096 ns | +0.071 ns |
+| Clock pin slew at typical | 150 ps | 140.5 ps | 109.0 ps |
+| Pins, pin order, outline | those of release 1.1 | met (frozen check) | |
+| Antenna ratio | kit's rules | 1 net over (mdm_seq[55], 398 against 200) | met |
+| Mean clock arrival, clk_core slow / fast | within 0.1 ns of 3.23 / 1.40 ns | 3.142 / 1.310 ns | 3.226 / 1.405 ns |
+| Mean clock arrival, clk_reg slow / fast | within 0.1 ns of 0.93 / 0.40 ns | 0.943 / 0.393 ns | 0.933 / 0.402 ns |
+| Models' insertion, clk_core fast | within 0.1 ns of 1.201 to 1.414 ns | 1.166 to 1.297 ns | 1.201 to 1.414 ns |
+| clk_core skew | at most 0.6 ns | 0.301 ns | 0.326 ns |
+| Static IR drop | at most 3% | 0.070% | 0.068% |
 | Latency, deadline, sample rate | 20 cycles, 24,000 ns, 8,000 ksps | 11 cycles, 20,943 ns, 20,560 ksps | the same |
 
 Closed for release 1.2: the power table of release 1.1 and its script,
 seen to fail on bad inputs; the RTL changes, with the register compare and
 the bench, coverage and mutants on the 1.2 RTL before layout (mutants 28 of
-30, control 18 of 20); the power target on the first layout; the sign-off
-configuration with the locked limits; the insertion check against release
-1.1, seen to fail on bad inputs; CI on the 1.2 function checks.
+30, control 18 of 20); the power target (9.49 mW in run 015); the sign-off
+configuration with the locked limits; pins, pin order and outline of
+release 1.1; setup, hold and clock-pin slew; the insertion check against
+release 1.1, seen to fail on bad inputs; CI on the 1.2 function checks. DRC
+with the kit's extra rules passed on run 015's 1.2 GDS (4,538 s, density
+not held by those rules).
 
-Open for release 1.2, each a row of `signoff/pending`: the pins and pin
-order, fixed for the second layout by a pin table from release 1.1; one
-setup path and three clock pins, addressed in the second layout; and the
-models' insertion at the slow corner, which needs a root buffer that stands
-about 580 um of clock wire from the port, as release 1.1's does (run 014's
-record). A second layout, with the pins at release 1.1's places, stalled
-in global route's hold repair, and a third, with a root delay set against
-both the weak driver of sign-off and the strong one of the models, had passed
-its clock-tree stage with every insertion figure within 0.1 ns. Rebuilt
-from an empty build folder at fa35996, the third layout routed with setup
-+0.054 ns and hold -0.004 ns on its own extraction, and every mean arrival
-within 0.1 ns of release 1.1's (0.091 ns worst), but its ECO stage stopped
-on a slow lane-0 clock pin whose driver it cannot size up, so it has no
-sign-off run yet (run 014's record). Not run yet: the project's checks on a 1.2 database, the closing
-`make signoff` from an empty build folder and the release verdict. DRC
-with the kit's extra rules ran once, on the first layout's GDS, and passed
-862 rules in 67 minutes without density, which those rules do not hold.
-Global route's hold repair on the pinned placement rerouted after every
-hold buffer and did not finish in 47 minutes; the 1.2 global-route stage
-now repairs hold on placement parasitics and routes again (4 min 43 s on
-the third layout's tree), so the third layout can be routed. Two new
-mutants survive the locked bench: `rep_live` held open in a lane, and the
-spine word's load with `data_take` stuck at 0, which misses only replica
-word 0, kept at zero by release 1.1's table. Neither changes a port.
+Open for release 1.2, each a row of `signoff/pending`:
+
+* `baarn_rtt_lp:antenna`: the ECO's hold repair put a delay cell at the
+  input of a port buffer 237 um from its pin, and its gate fails the ratio
+  on that Metal2 run. The ECO now keeps hold repair off the input ports'
+  nets.
+* `lp_insertion_models`: the fast model's latest `clk_core` arrival is
+  0.117 ns early, since the 1.2 tree spreads 0.131 ns against 0.212. The
+  ECO's root trim now scores the models' earliest and latest arrival
+  beside the means and can size the root buffer or the first split.
+
+Both ECO changes are in the committed `lp/flow/eco.tcl` and have run only
+as development runs of the ECO stage on run 015's routed database (run
+015's record), not through views, project checks and sign-off. Not run yet
+on 1.2: the project's checks on its database (`make lp-checks`), a passing
+closing `make signoff`, DRC with the extra rules on a GDS with those ECO
+changes, and the `--release` run. Two new mutants survive the locked bench:
+`rep_live` held open in a lane, and the spine word's load with `data_take`
+stuck at 0, which misses only replica word 0, kept at zero by release 1.1's
+table. Neither changes a port.
 
 ## Release 1.1
 
@@ -349,6 +356,7 @@ Other targets:
 | `make eco1-handoff eco1-checks` | the 1.1 views with shift-mode models, read back, and every project check on the ECO database |
 | `make lp-copy lp-sim lp-registers` | release 1.1's copy with `lp/` laid over it in `build/lp/src`, its bench runs, and the register compare of the 1.1 and 1.2 netlists |
 | `make lp-flow lp-prepare` | the 1.2 flow in its copy, then its views (shift models and insertion check included) and every project check on its database |
+| `make lp-compare` | release 1.1's and 1.2's sign-off figures side by side (`scripts/compare_reports.py`), which `make lp-signoff-run` also writes |
 | `make lp-power-estimate` | a power estimate of the 1.2 clock-tree database on the RTL workload's activity |
 | `make lp-signoff-run lp-power-table` | the sign-off run of `baarn_rtt_lp` and the power table of its report |
 | `make signoff` | everything above from a clean checkout: releases 1.0 and 1.2 built side by side, release 1.0's views, own checks and `signoff run --record`, then release 1.1 beside release 1.2's checks, then release 1.2's sign-off |
