@@ -167,3 +167,17 @@ placement report's standard-cell area plus the 412,060 um2 of the SRAMs.
      - 1,227,134 before the ECO
      - :doc:`014-low-power`
 
+   * - 015
+     - e3a8ca5
+     - closing ``make signoff`` from an empty build folder: SIGNOFF PASS
+       ``baarn_rtt`` and ``baarn_rtt_eco1``; SIGNOFF FAIL ``baarn_rtt_lp``
+       (26 passed; one antenna net, three pending rows with nothing
+       under them), power 9.49 mW; insertion check fails on the fast
+       ``clk_core`` model
+     - +0.101 (sign-off, 1.2)
+     - 0
+     - +0.096 (sign-off, 1.2)
+     - 0
+     - 0 (router and sign-off; extra rules passed)
+     - 1,229,856 after the ECO (1.2)
+     - :doc:`015-closing-run`
