@@ -247,6 +247,78 @@ latest register arrival with the strong driver less that driver's own
 arrival at the root buffer's input. On this layout that estimate read
 0.007 ns (slow) and 0.017 ns (fast) below the models for ``clk_core``.
 
+Development run 015a: the ECO with the eight-figure root trim
+--------------------------------------------------------------
+
+The ECO stage ran again on this run's routed 1.2 database (``final.odb``,
+a copy of the build folder, 6 threads) with the root trim of commit
+17e372e and without the hold repair's guard on the port nets. Its root trim
+read, in ns at slow/fast:
+
+.. code-block:: text
+
+    eco: clk_core insertion, slow/fast ns: weak 3.141/1.309 strong 2.935/1.246 min 2.734/1.147 max 3.047/1.282
+    eco: clk_core sizing clkbuf_1_1_0_clk_core sg13g2_buf_4 clkbuf_1_0_0_clk_core sg13g2_buf_4: worst 0.101 ns, ...
+    eco: clk_core sizing clkbuf_1_1_0_clk_core sg13g2_buf_2: worst 0.093 ns, weak 3.222/1.334 strong 3.017/1.272 min 2.732/1.146 max 3.152/1.320
+    eco: clk_core worst of eight 0.131 ns off release 1.1, 0.093 ns after the best change (size)
+    eco: clk_reg worst of eight 0.111 ns off release 1.1, 0.109 ns after the best change (size)
+    eco: clk_core tree sized: clkbuf_1_1_0_clk_core sg13g2_buf_2
+    eco: clk_reg tree sized: clock_delay17573 sg13g2_buf_2
+
+Sizing one buffer of ``clk_core``'s first split down delays the half of
+the tree that holds the latest registers and leaves the earliest ones as
+they were, which no shift of the whole tree can do. A first try of this
+run kept the old rule that a change must gain 0.01 ns over an earlier one
+in the list, chose both first-split buffers as ``sg13g2_buf_4`` (0.101
+ns) and was stopped before routing, since that sizing, timed on the
+closing run's handoff extraction and read against its models, put the
+slow ``clk_core`` model minimum about 0.106 ns late; the committed ECO
+takes the smallest worst figure. The ``clk_reg`` change gains
+only 0.002 ns.
+
+``make handoff`` in that copy and ``make insertion-check
+INSERTION_FLOW=...`` on its views then passed at both corners:
+
+.. code-block:: text
+
+    check_insertion: clk_core slow min 2.74154 ns, reference 2.73416, difference +0.00738
+    check_insertion: clk_core slow max 3.16328 ns, reference 3.12384, difference +0.03944
+    check_insertion: clk_reg slow min 0.81957 ns, reference 0.72188, difference +0.09769
+    check_insertion: clk_reg slow max 0.84033 ns, reference 0.78833, difference +0.05200
+    check_insertion: clk_core slow mean 3.224 ns, reference 3.230, difference -0.006
+    check_insertion: clk_reg slow mean 0.940 ns, reference 0.930, difference +0.010
+    check_insertion: PASS at the slow corner
+    check_insertion: clk_core fast min 1.16442 ns, reference 1.20146, difference -0.03704
+    check_insertion: clk_core fast max 1.33963 ns, reference 1.41352, difference -0.07389
+    check_insertion: clk_reg fast min 0.34840 ns, reference 0.31529, difference +0.03311
+    check_insertion: clk_reg fast max 0.35938 ns, reference 0.35021, difference +0.00917
+    check_insertion: clk_core fast mean 1.336 ns, reference 1.400, difference -0.064
+    check_insertion: clk_reg fast mean 0.392 ns, reference 0.400, difference -0.008
+    check_insertion: PASS at the fast corner
+
+The thinnest figure is ``clk_reg``'s slow model minimum, 0.098 ns late,
+which the ECO did not move and which is as in the closing run. Timed
+one corner at a time on the handoff's extraction in functional mode (a
+short script, not a project check), setup is +0.108 ns at slow and hold
++0.075 ns at fast. The same antenna ratio as in the closing run remained
+(``mdm_seq[55]`` at ``hold18146/A`` after three diode rounds), since this
+ECO had no guard on the port nets. Neither sign-off nor the project's
+checks ran on this layout.
+
+Development run 015b: the ECO with the port-net guard
+-----------------------------------------------------
+
+A second copy of this run's build folder ran the ECO stage of commit
+17e372e, which also holds the input ports' nets out of the hold repair.
+It stopped right after ``repair_design`` with ``[ERROR STA-0100]
+unsupported object type Port.``: ``get_nets -of_objects`` does not take
+the ports that ``all_inputs`` returns. The guard now marks each input
+port's net (clocks and supplies aside) do-not-touch in the database before
+``repair_timing`` and clears the mark after it. That code alone ran on
+this run's ``final.odb`` and marked 202 nets, ``mdm_seq[55]`` among them,
+and cleared them. The ECO stage with it has not run, so whether it clears
+the antenna ratio is not known.
+
 Not run or not checked
 ----------------------
 
@@ -254,6 +326,9 @@ Not run or not checked
   stopped ``make lp-handoff`` first: the 1.2 scan shift, four-state,
   floorplan, supply, scan-chain, fanout, constraint, skew, stage-balance
   and bias checks have no result on this layout.
+* The ECO of the current commit has not run as a whole: 015a ran the
+  root trim without the port-net guard, 015b stopped at the guard's first
+  form.
 * The DRC with the kit's extra rules passed on this run's ECO GDS. The
   fixes above change the ECO, so it has not run on a GDS that they make.
   Its notes: density was not checked, and the SRAMs are black boxes.
