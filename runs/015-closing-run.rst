@@ -319,6 +319,25 @@ this run's ``final.odb`` and marked 202 nets, ``mdm_seq[55]`` among them,
 and cleared them. The ECO stage with it has not run, so whether it clears
 the antenna ratio is not known.
 
+Development run 015c: the ECO of commit a7c355f
+-----------------------------------------------
+
+The ECO stage of commit a7c355f, with both changes, then ran on 015a's
+copy. It marked the nets and repaired as before:
+
+.. code-block:: text
+
+    eco: 202 input port nets held out of the repair
+    [INFO RSZ-0046] Found 238 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 216 hold buffers.
+    eco: 1656 touched nets to reroute
+
+These are the same counts as in 015a without the guard, so the mark may
+not keep the hold repair off a port's net, and a fix at the cause (the
+port buffer placed 237 um from its pin) may be needed instead. The run
+was stopped before its database was written, at the end of the session,
+so which nets took the 216 cells was not read.
+
 Not run or not checked
 ----------------------
 
@@ -326,9 +345,9 @@ Not run or not checked
   stopped ``make lp-handoff`` first: the 1.2 scan shift, four-state,
   floorplan, supply, scan-chain, fanout, constraint, skew, stage-balance
   and bias checks have no result on this layout.
-* The ECO of the current commit has not run as a whole: 015a ran the
+* The ECO of the current commit has not run to its end: 015a ran the
   root trim without the port-net guard, 015b stopped at the guard's first
-  form.
+  form, and 015c was stopped after its hold repair.
 * The DRC with the kit's extra rules passed on this run's ECO GDS. The
   fixes above change the ECO, so it has not run on a GDS that they make.
   Its notes: density was not checked, and the SRAMs are black boxes.

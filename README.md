@@ -78,8 +78,9 @@ Open for release 1.2, each a row of `signoff/pending`:
 * `baarn_rtt_lp:antenna`: the ECO's hold repair put a delay cell at the
   input of a port buffer 237 um from its pin, and its gate fails the ratio
   on that Metal2 run. The ECO now marks the input ports' nets
-  do-not-touch during its hold repair; the ECO stage with that guard has
-  not run yet (its first form stopped the stage, run 015b).
+  do-not-touch during its hold repair, but run 015c inserted the same 216
+  hold cells with the mark as without it, so the guard may not work, and
+  the port buffer's place 237 um from its pin may need fixing instead.
 * `lp_insertion_models`: the fast model's latest `clk_core` arrival is
   0.117 ns early, since the 1.2 tree spreads 0.131 ns against 0.212. The
   ECO's root trim now scores the models' earliest and latest arrival
