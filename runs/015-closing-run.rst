@@ -332,11 +332,14 @@ copy. It marked the nets and repaired as before:
     [INFO RSZ-0032] Inserted 216 hold buffers.
     eco: 1656 touched nets to reroute
 
-These are the same counts as in 015a without the guard, so the mark may
-not keep the hold repair off a port's net, and a fix at the cause (the
-port buffer placed 237 um from its pin) may be needed instead. The run
-was stopped before its database was written, at the end of the session,
-so which nets took the 216 cells was not read.
+These are the same counts as in 015a without the guard. The antenna
+check after the first reroute listed six nets, ``mdm_seq[55]`` at
+``hold18146/A`` and ``mdm_seq[13]`` at ``hold18297/A`` among them, so the
+hold repair still put its delay cells on port nets: the database mark does
+not keep it off them. The run was stopped there, and the guard is taken
+out of the ECO again (the stage is 015a's, with one more antenna count
+printed after the diode rounds). The antenna miss stays open; its cause is
+a port buffer placed 237 um from its pin, which the fix should address.
 
 Not run or not checked
 ----------------------
@@ -347,7 +350,8 @@ Not run or not checked
   and bias checks have no result on this layout.
 * The ECO of the current commit has not run to its end: 015a ran the
   root trim without the port-net guard, 015b stopped at the guard's first
-  form, and 015c was stopped after its hold repair.
+  form, and 015c showed the guard not to work and was stopped after its
+  first reroute. The committed ECO is 015a's, which ran to its end.
 * The DRC with the kit's extra rules passed on this run's ECO GDS. The
   fixes above change the ECO, so it has not run on a GDS that they make.
   Its notes: density was not checked, and the SRAMs are black boxes.

@@ -467,22 +467,7 @@ if {$setup_before >= $setup_margin && $hold_before >= 0.0 && !$electrical_before
     # gets 0.15 ns, because sign-off times the slow corner with 12% more
     # capacitance than this extraction, and a margin of 0.02 ns left four
     # SRAM read paths 0.057 ns short there.
-    # The input ports' nets are held out of the repair. A port's buffer can
-    # stand over 200 um from its pin (mdm_seq[55]'s, 237 um in run 015), and
-    # run 015's repair put a hold delay cell at its input, whose gate then
-    # failed the antenna ratio on that Metal2 run (398 against 200) through
-    # three diode rounds. Hold delay goes behind the port's buffer instead.
-    set port_nets {}
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_reg}} continue
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net isDoNotTouch]} continue
-        $net setDoNotTouch 1
-        lappend port_nets $net
-    }
-    puts "eco: [llength $port_nets] input port nets held out of the repair"
     repair_timing -setup_margin [expr {$setup_margin * 1e9}] -hold_margin 0.1 -max_utilization 70
-    foreach net $port_nets { $net setDoNotTouch 0 }
 
     # Legalize only the new and resized cells
     set locked {}

@@ -77,10 +77,10 @@ Open for release 1.2, each a row of `signoff/pending`:
 
 * `baarn_rtt_lp:antenna`: the ECO's hold repair put a delay cell at the
   input of a port buffer 237 um from its pin, and its gate fails the ratio
-  on that Metal2 run. The ECO now marks the input ports' nets
-  do-not-touch during its hold repair, but run 015c inserted the same 216
-  hold cells with the mark as without it, so the guard may not work, and
-  the port buffer's place 237 um from its pin may need fixing instead.
+  on that Metal2 run. Marking the input ports' nets do-not-touch during
+  the hold repair did not keep the cells off them (run 015c) and was taken
+  out again; the fix should address the port buffer's place, 237 um from
+  its pin.
 * `lp_insertion_models`: the fast model's latest `clk_core` arrival is
   0.117 ns early, since the 1.2 tree spreads 0.131 ns against 0.212. The
   ECO's root trim now scores the models' earliest and latest arrival
@@ -89,9 +89,9 @@ Open for release 1.2, each a row of `signoff/pending`:
   first-split buffer and then passed the insertion check at both corners,
   the thinnest figure being `clk_reg`'s slow model minimum at +0.098 ns.
 
-Both ECO changes are in the committed `lp/flow/eco.tcl` and have run only
-as development runs of the ECO stage on run 015's routed database (run
-015's record), not through project checks and sign-off. Not run yet
+The root-trim change is in the committed `lp/flow/eco.tcl` and has run
+only as a development run of the ECO stage on run 015's routed database
+(run 015a), not through the project checks and sign-off. Not run yet
 on 1.2: the project's checks on its database (`make lp-checks`), a passing
 closing `make signoff`, DRC with the extra rules on a GDS with those ECO
 changes, and the `--release` run. Two new mutants survive the locked bench:
