@@ -312,12 +312,10 @@ A second copy of this run's build folder ran the ECO stage of commit
 17e372e, which also holds the input ports' nets out of the hold repair.
 It stopped right after ``repair_design`` with ``[ERROR STA-0100]
 unsupported object type Port.``: ``get_nets -of_objects`` does not take
-the ports that ``all_inputs`` returns. The guard now marks each input
-port's net (clocks and supplies aside) do-not-touch in the database before
-``repair_timing`` and clears the mark after it. That code alone ran on
-this run's ``final.odb`` and marked 202 nets, ``mdm_seq[55]`` among them,
-and cleared them. The ECO stage with it has not run, so whether it clears
-the antenna ratio is not known.
+the ports that ``all_inputs`` returns. The guard's second form (commit
+a7c355f) marked each input port's net (clocks and supplies aside)
+do-not-touch in the database before ``repair_timing`` and cleared the
+mark after it; run 015c below tried it.
 
 Development run 015c: the ECO of commit a7c355f
 -----------------------------------------------
