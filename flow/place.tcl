@@ -93,7 +93,7 @@ foreach {cells depth} [list $read_gates 0 $read_registers 1] {
     }
 }
 
-# Place once without pins, then move the pins within their edges
+# Place once without pins, then put the pins back at their release 1.1 places
 global_placement -skip_io -density 0.62
 source flow/pins.tcl
 

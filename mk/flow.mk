@@ -58,7 +58,7 @@ $(FLOW_OUT)/reports/synth_cells.txt: $(FLOW_OUT)/synth.v scripts/count_cells.py
 
 # Floorplan, power grid and placement
 $(FLOW_OUT)/floorplan.stamp: FORCE | $(FLOW_OUT)/synth.v
-	@$(STAMP) $@ "" flow/floorplan.tcl flow/pins.tcl $(OPENROAD_COMMON) $(FLOW_OUT)/synth.v
+	@$(STAMP) $@ "" flow/floorplan.tcl flow/pins.tcl flow/pins_1.1.txt $(OPENROAD_COMMON) $(FLOW_OUT)/synth.v
 
 $(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/floorplan.stamp
 	$(RUN_STAGE) floorplan $(OPENROAD) flow/floorplan.tcl
@@ -72,7 +72,7 @@ $(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/pdn.stamp
 	CHECK_DB=$@ $(OPENROAD) scripts/check_supply.tcl
 
 $(FLOW_OUT)/place.stamp: FORCE | $(FLOW_OUT)/pdn.odb $(FLOW_OUT)/reports/synth_cells.txt
-	@$(STAMP) $@ "$(THREADS)" flow/place.tcl flow/pins.tcl flow/scan_chains.tcl $(OPENROAD_COMMON) $(FLOW_OUT)/pdn.odb
+	@$(STAMP) $@ "$(THREADS)" flow/place.tcl flow/pins.tcl flow/pins_1.1.txt flow/scan_chains.tcl $(OPENROAD_COMMON) $(FLOW_OUT)/pdn.odb
 
 $(FLOW_OUT)/place.odb: $(FLOW_OUT)/place.stamp
 	$(RUN_STAGE) place $(OPENROAD) flow/place.tcl

@@ -4,12 +4,13 @@ HANDOFF := $(FLOW_OUT)/handoff
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/baarn_rtt,.gds .v .spef .lef _pins.txt) \
-                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/baarn_rtt_$(corner).lib $(HANDOFF)/baarn_rtt_$(corner).spef) \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/baarn_rtt_$(corner).lib $(HANDOFF)/baarn_rtt_shift_$(corner).lib \
+                     $(HANDOFF)/baarn_rtt_$(corner).spef) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/baarn_rtt_$(mode).sdc)
 
 VIEW_CHECKS := $(addprefix $(FLOW_OUT)/reports/views_,block.txt $(addsuffix .txt,$(HANDOFF_MODES)))
 
-HELP += "  handoff                     GDS, LEF, Liberty and SPEF at slow and fast, netlist, SPEF, SDC by mode and pin order of eco.odb, read back" \
+HELP += "  handoff                     GDS, LEF, both modes' Liberty and SPEF at slow and fast, netlist, SPEF, SDC by mode and pin order of eco.odb, read back" \
         "  handoff-tests               show that the view check fails on bad views" \
         "  flow-skew-eco               clk_core skew on the extracted ECO layout, checked against $(SKEW_LIMIT_NS) ns" \
         "  flow-stages-eco             stage balance on the extracted ECO layout at the slow corner"
@@ -34,12 +35,17 @@ $(HANDOFF)/baarn_rtt.spef $(HANDOFF)/baarn_rtt_slow.spef $(HANDOFF)/baarn_rtt_fa
 $(HANDOFF)/baarn_rtt_%.lib: $(HANDOFF)/baarn_rtt_%.spef flow/handoff.tcl $(OPENROAD_COMMON) sdc/func.sdc
 	HANDOFF_STEP=model FLOW_CORNERS=$* FLOW_SDC=sdc/func.sdc $(RUN_STAGE) handoff_$* $(OPENROAD) flow/handoff.tcl
 
+# Shift-mode models beside the functional ones
+$(HANDOFF)/baarn_rtt_shift_%.lib: $(HANDOFF)/baarn_rtt_%.spef flow/handoff_shift.tcl $(OPENROAD_COMMON) sdc/shift.sdc
+	FLOW_CORNERS=$* FLOW_SDC=sdc/shift.sdc $(RUN_STAGE) handoff_shift_$* $(OPENROAD) flow/handoff_shift.tcl
+
 $(HANDOFF)/baarn_rtt_%.sdc: $(FLOW_OUT)/eco.odb flow/handoff.tcl $(OPENROAD_COMMON) sdc/%.sdc
 	HANDOFF_STEP=sdc FLOW_SDC=sdc/$*.sdc $(RUN_STAGE) handoff_sdc_$* $(OPENROAD) flow/handoff.tcl
 
 # Read the views back as the top level would, each mode in a session of its own
 $(FLOW_OUT)/reports/views_block.txt: $(HANDOFF_VIEWS) scripts/check_views.tcl rtl/baarn_rtt.sv doc/specification.rst
-	HANDOFF_DIR=$(HANDOFF) VIEW_WORK=$(FLOW_OUT)/views $(RUN_STAGE) views_block $(OPENROAD) scripts/check_views.tcl
+	HANDOFF_DIR=$(HANDOFF) VIEW_WORK=$(FLOW_OUT)/views VIEW_MODELS="baarn_rtt baarn_rtt_shift" \
+	    $(RUN_STAGE) views_block $(OPENROAD) scripts/check_views.tcl
 	grep '^check_views' $(FLOW_OUT)/logs/views_block.log >$@
 
 $(FLOW_OUT)/reports/views_%.txt: $(HANDOFF_VIEWS) scripts/check_views.tcl

@@ -1,4 +1,4 @@
-# Release 1.2: clock-gated RTL on release 1.1
+# Release 1.2: clock-gated RTL on release 1.1.1
 
 LP := $(BUILD)/lp
 LP_SRC := $(LP)/src
@@ -7,31 +7,29 @@ LP_REGISTERS := $(LP)/registers
 LP_LIST := lp/registers.txt
 LP_FILES := $(shell find lp -type f 2>/dev/null | sort)
 
-# Release 1.1's copy, as named in signoff_eco1.mk, which make reads after this file
-LP_RELEASE := $(BUILD)/eco1
-LP_RELEASE_SRC := $(LP_RELEASE)/src
-LP_RELEASE_SYNTH := $(LP_RELEASE)/build/flow/synth.v
+# The project itself gives release 1.1.1's function, cases, model and netlist
+LP_RELEASE_SRC := .
+LP_RELEASE_SYNTH := $(FLOW_OUT)/synth.v
 
 LP_MAKE := $(MAKE) --no-print-directory -C $(LP_SRC) BUILD=../build THREADS=$(THREADS)
 LP_BENCH := SIM_BENCH=$(CURDIR)/tb/baarn_rtt_tb.sv SIM_CELLS=$(CURDIR)/tb/sim_cells/sg13g2_slgcp_1.sv
 
-HELP += "  lp-copy                     release 1.1's copy with lp/ laid over it, in $(LP_SRC)" \
-        "  lp-sim                      the bench's runs on the 1.2 RTL with release 1.1's cases" \
+HELP += "  lp-copy                     a copy of the project with lp/ laid over it, in $(LP_SRC)" \
+        "  lp-sim                      the bench's runs on the 1.2 RTL with the project's cases" \
         "  lp-synth                    synthesis of the 1.2 RTL, netlist in $(LP_SYNTH)" \
-        "  lp-registers                register compare of the 1.1 and 1.2 netlists, clock gates read as enables" \
+        "  lp-registers                register compare of the 1.1.1 and 1.2 netlists, clock gates read as enables" \
         "  lp-registers-tests          show that the register compare fails on bad netlist pairs"
 
 .PHONY: lp-copy lp-sim lp-synth lp-registers lp-registers-tests lp-clean
 
-# Copy of release 1.1 with the low-power files laid over it
-$(LP)/src.stamp: FORCE | $(LP_RELEASE_SRC)/design.json
-	@test "$(LP_RELEASE_SRC)" = "$(ECO1_SRC)" || { echo "lp: release 1.1 is in $(ECO1_SRC), not $(LP_RELEASE_SRC)" >&2; exit 1; }
+# Copy of the project's committed files with the low-power files laid over it
+$(LP)/src.stamp: FORCE
 	@test -n "$(LP_FILES)" || { echo "lp: no files under lp/" >&2; exit 1; }
-	@$(STAMP) $@ "" $(LP_RELEASE)/src.stamp $(LP_FILES)
+	@$(STAMP) $@ "" $$(git ls-files) $(LP_FILES)
 
-$(LP_SRC)/design.json: $(LP)/src.stamp $(LP_RELEASE_SRC)/design.json
-	rm -rf $(LP_SRC) && mkdir -p $(LP)
-	cp -r $(LP_RELEASE_SRC) $(LP_SRC)
+$(LP_SRC)/design.json: $(LP)/src.stamp
+	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	git ls-files -z | xargs -0 cp --parents -t $(LP_SRC)
 	cd lp && cp --parents $(patsubst lp/%,%,$(LP_FILES)) $(CURDIR)/$(LP_SRC)
 	@echo "lp: laid $(words $(LP_FILES)) files of lp/ over $(LP_SRC)"
 
@@ -40,10 +38,10 @@ $(LP)/design.json: $(LP_SRC)/design.json scripts/lp_design.py
 
 lp-copy: $(LP)/design.json
 
-# Bench runs on the copy, with the project's own bench and release 1.1's cases
+# Bench runs on the copy, with the project's own bench and cases
 lp-sim: lp-copy
 	@diff -rq $(LP_RELEASE_SRC)/tests/cases $(LP_SRC)/tests/cases \
-	    || { echo "lp-sim: the copy's cases differ from release 1.1's" >&2; exit 1; }
+	    || { echo "lp-sim: the copy's cases differ from the project's" >&2; exit 1; }
 	$(LP_MAKE) $(LP_BENCH) sim
 
 # Synthesis of the copy, by its own synthesis stage
@@ -52,7 +50,7 @@ $(LP_SYNTH): $(LP)/design.json FORCE
 
 lp-synth: $(LP_SYNTH)
 
-# Register compare of release 1.1 and 1.2, with 1.1's netlist made by signoff_eco1.mk
+# Register compare of release 1.1.1 and 1.2, with 1.1.1's netlist from the project's synthesis
 lp-registers: $(LP_RELEASE_SYNTH) $(LP_SYNTH)
 	@mkdir -p $(LP_REGISTERS)
 	LP_OLD_NETLIST=$(LP_RELEASE_SYNTH) LP_NEW_NETLIST=$(LP_SYNTH) LP_LIST=$(LP_LIST) LP_OUT=$(LP_REGISTERS) \

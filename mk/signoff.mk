@@ -4,10 +4,10 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DB := $(FLOW_OUT)/eco.odb
 
-HELP += "  signoff                     release 1.0 (flow to the ECO'd GDS, views, own checks, sign-off run), then the same for ECO 1" \
+HELP += "  signoff                     release 1.1.1: flow to the ECO'd GDS, views, every project check and the sign-off run" \
         "  signoff-checks              floorplan, supply, scan chain, fanout, constraint, stage and skew checks, and the checks' bad-input tests"
 
-.PHONY: signoff signoff-checks signoff-builds signoff-release-build
+.PHONY: signoff signoff-checks signoff-release-build
 
 # The floorplan check reads the placed database, since fill and wires on the
 # routed one are outside what it measures. Skew is held on the tree and on
@@ -24,22 +24,15 @@ signoff-checks: $(FLOW_OUT)/eco.gds flow-checks flow-stages flow-stages-eco flow
 	CHECK_DB=$(SIGNOFF_DB) FLOW_SDC=sdc/shift.sdc $(OPENROAD) scripts/check_sdc.tcl
 
 # Every check runs before make stops, and the target fails if any failed.
-# Releases 1.0 and 1.2 are built side by side, since 1.2 needs only 1.1's
-# source copy. Release 1.0 is signed off first, then ECO 1 on its database
-# beside the views and checks of 1.2, and last 1.2, whose frozen check starts
-# from 1.1's database.
-signoff-builds: signoff-release-build lp-flow
-
 signoff-release-build: eco final handoff
 
 signoff:
 	@failed=""; \
-	$(MAKE) -j 2 signoff-builds || failed="$$failed builds"; \
+	$(MAKE) signoff-release-build || failed="$$failed builds"; \
 	$(MAKE) scan-sim SCAN_DESIGN=$(SIGNOFF_DB) || failed="$$failed scan-sim"; \
 	$(MAKE) four-state four-state-netlist || failed="$$failed four-state"; \
+	$(MAKE) model-test cases-check replica-bias-check replica-bias-tests || failed="$$failed model"; \
 	$(MAKE) -k signoff-checks || failed="$$failed signoff-checks"; \
 	signoff run signoff/baarn_rtt.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff"; \
-	$(MAKE) -j 2 -k eco1-signoff lp-prepare || failed="$$failed eco1-signoff-or-lp-prepare"; \
-	$(MAKE) lp-signoff-run || failed="$$failed lp-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make signoff: every check passed"

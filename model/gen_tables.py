@@ -46,12 +46,15 @@ def phase_pulse():
     return [round_half_up(64 * gaussian_phase((j - 24) / 16)) for j in range(48)]
 
 
+# Import the replica table inside each function, because replica_tables imports this module
 def replica_cos():
-    return [round_half_up(7 * math.cos(2 * math.pi * phi / 256)) for phi in range(256)]
+    from replica_tables import replica_table
+    return replica_table()[0]
 
 
 def replica_sin():
-    return [round_half_up(7 * math.sin(2 * math.pi * phi / 256)) for phi in range(256)]
+    from replica_tables import replica_table
+    return replica_table()[1]
 
 
 def check_tables():
@@ -62,12 +65,12 @@ def check_tables():
     assert pulse[0] == 0 and pulse[24] == 32 and pulse[47] == 64
     assert all(a <= b for a, b in zip(pulse, pulse[1:]))
     assert all(pulse[24 - k] + pulse[24 + k] == 64 for k in range(1, 24))
-    assert all(-7 <= v <= 7 for v in replica_cos() + replica_sin())
+    from replica_tables import check_replica_table
+    check_replica_table()
 
     # Keep every entry clear of a rounding boundary, so that libm differences cannot flip one.
     turns = [2 * math.pi * i / 256 for i in range(256)]
     scaled = [2047 * math.cos(a) for a in turns] + [2047 * math.sin(a) for a in turns]
-    scaled += [7 * math.cos(a) for a in turns] + [7 * math.sin(a) for a in turns]
     scaled += [64 * gaussian_phase((j - 24) / 16) for j in range(48)]
     for value in scaled:
         assert abs(value - math.floor(value) - 0.5) > 1e-6, value
@@ -104,7 +107,7 @@ def render_svh():
     lines.append("// Gaussian phase pulse, 64 is a quarter turn, settled past index 47")
     lines += sv_table("rtt_pulse", "logic [6:0]", "pulse_index", 6, phase_pulse(),
                       7, 64)
-    lines.append("// Replica table, round(7 cos) and round(7 sin) of phi/256 turn")
+    lines.append("// Replica table, cos and sin of phi/256 turn near 7, with equal projections on every phase")
     lines += sv_table("rtt_rep_cos", "logic signed [3:0]", "rom_phase", 8, replica_cos(),
                       4, 0)
     lines += sv_table("rtt_rep_sin", "logic signed [3:0]", "rom_phase", 8, replica_sin(),

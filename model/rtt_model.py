@@ -86,7 +86,8 @@ def replica_phase(seq, seq_long, position):
 
 
 def replica_word(seq, seq_long, n):
-    if n >= 4 * sequence_length(seq_long):
+    # Leave word 0 empty, because the waveform's start reaches it on the late side of the peak only
+    if n == 0 or n >= 4 * sequence_length(seq_long):
         return 0
     word = 0
     for p in range(PHASES):

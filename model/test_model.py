@@ -75,8 +75,8 @@ def test_replica_words():
     seq = 0x0123_4567_89AB_CDEF_FEDC_BA98_7654_3210
     short = model.replica_words(seq, 0)
     assert short == model.replica_words(seq & 0xFFFF_FFFF, 0)
-    assert all(word == 0 for word in short[128:]) and all(short[:128])
-    assert all(word == 0 for word in model.replica_words(seq, 1)[384:])
+    assert short[0] == 0 and all(short[1:128]) and all(word == 0 for word in short[128:])
+    assert model.replica_words(seq, 1)[0] == 0 and all(word == 0 for word in model.replica_words(seq, 1)[384:])
     phi = model.replica_phase(seq, 1, 4 * 10 - 2)
     r_i, r_q = model.unpack_word(model.replica_word(seq, 1, 10), 2)
     assert (r_i, r_q) == (model.REP_COS[phi], model.REP_SIN[phi])

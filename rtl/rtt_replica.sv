@@ -110,10 +110,13 @@ module rtt_replica (
   end
 
   // Look up cosine and sine of every phase
+  // Word 0 stays zero, because the waveform's start reaches it on the late
+  // side of the peak only and would pull the fitted time late.
   logic [31:0] word_next;
 
   for (genvar p = 0; p < 4; p++) begin : g_word
-    assign word_next[8*p +: 8] = {rtt_rep_cos(phase_next[8*p +: 8]), rtt_rep_sin(phase_next[8*p +: 8])};
+    assign word_next[8*p +: 8] = (window_addr == 9'd0) ? 8'd0
+                               : {rtt_rep_cos(phase_next[8*p +: 8]), rtt_rep_sin(phase_next[8*p +: 8])};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

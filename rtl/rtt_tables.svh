@@ -98,20 +98,20 @@ function automatic logic [6:0] rtt_pulse(input logic [5:0] pulse_index);
   return (RTT_PULSE[pulse_index * 7 +: 7]);
 endfunction
 
-// Replica table, round(7 cos) and round(7 sin) of phi/256 turn
+// Replica table, cos and sin of phi/256 turn near 7, with equal projections on every phase
 // Entry 255 first, entry 0 last
 localparam logic [1023:0] RTT_REP_COS = {
   4'h7, 4'h7, 4'h7, 4'h7, 4'h7, 4'h7, 4'h7, 4'h7,
   4'h7, 4'h7, 4'h7, 4'h7, 4'h7, 4'h7, 4'h7, 4'h6,
   4'h6, 4'h6, 4'h6, 4'h6, 4'h6, 4'h6, 4'h6, 4'h6,
   4'h6, 4'h6, 4'h6, 4'h5, 4'h5, 4'h5, 4'h5, 4'h5,
-  4'h5, 4'h5, 4'h5, 4'h4, 4'h4, 4'h4, 4'h4, 4'h4,
+  4'h5, 4'h5, 4'h5, 4'h4, 4'h4, 4'h4, 4'h4, 4'h3,
   4'h4, 4'h4, 4'h3, 4'h3, 4'h3, 4'h3, 4'h3, 4'h3,
-  4'h3, 4'h2, 4'h2, 4'h2, 4'h2, 4'h2, 4'h2, 4'h1,
-  4'h1, 4'h1, 4'h1, 4'h1, 4'h1, 4'h0, 4'h0, 4'h0,
-  4'h0, 4'h0, 4'hf, 4'hf, 4'hf, 4'hf, 4'hf, 4'hf,
-  4'he, 4'he, 4'he, 4'he, 4'he, 4'he, 4'hd, 4'hd,
-  4'hd, 4'hd, 4'hd, 4'hd, 4'hd, 4'hc, 4'hc, 4'hc,
+  4'h3, 4'h2, 4'h2, 4'h3, 4'h2, 4'h2, 4'h2, 4'h1,
+  4'h1, 4'h1, 4'h1, 4'h0, 4'h1, 4'h0, 4'h0, 4'h0,
+  4'h0, 4'h0, 4'hf, 4'h0, 4'hf, 4'hf, 4'hf, 4'hf,
+  4'he, 4'he, 4'he, 4'hd, 4'he, 4'he, 4'hd, 4'hd,
+  4'hd, 4'hd, 4'hd, 4'hd, 4'hd, 4'hc, 4'hc, 4'hd,
   4'hc, 4'hc, 4'hc, 4'hc, 4'hb, 4'hb, 4'hb, 4'hb,
   4'hb, 4'hb, 4'hb, 4'hb, 4'ha, 4'ha, 4'ha, 4'ha,
   4'ha, 4'ha, 4'ha, 4'ha, 4'ha, 4'ha, 4'ha, 4'ha,
@@ -121,13 +121,13 @@ localparam logic [1023:0] RTT_REP_COS = {
   4'h9, 4'h9, 4'h9, 4'h9, 4'h9, 4'h9, 4'h9, 4'ha,
   4'ha, 4'ha, 4'ha, 4'ha, 4'ha, 4'ha, 4'ha, 4'ha,
   4'ha, 4'ha, 4'ha, 4'hb, 4'hb, 4'hb, 4'hb, 4'hb,
-  4'hb, 4'hb, 4'hb, 4'hc, 4'hc, 4'hc, 4'hc, 4'hc,
+  4'hb, 4'hb, 4'hb, 4'hc, 4'hc, 4'hc, 4'hc, 4'hd,
   4'hc, 4'hc, 4'hd, 4'hd, 4'hd, 4'hd, 4'hd, 4'hd,
-  4'hd, 4'he, 4'he, 4'he, 4'he, 4'he, 4'he, 4'hf,
-  4'hf, 4'hf, 4'hf, 4'hf, 4'hf, 4'h0, 4'h0, 4'h0,
-  4'h0, 4'h0, 4'h1, 4'h1, 4'h1, 4'h1, 4'h1, 4'h1,
-  4'h2, 4'h2, 4'h2, 4'h2, 4'h2, 4'h2, 4'h3, 4'h3,
-  4'h3, 4'h3, 4'h3, 4'h3, 4'h3, 4'h4, 4'h4, 4'h4,
+  4'hd, 4'he, 4'he, 4'hd, 4'he, 4'he, 4'he, 4'hf,
+  4'hf, 4'hf, 4'hf, 4'h0, 4'hf, 4'h0, 4'h0, 4'h0,
+  4'h0, 4'h0, 4'h1, 4'h0, 4'h1, 4'h1, 4'h1, 4'h1,
+  4'h2, 4'h2, 4'h2, 4'h3, 4'h2, 4'h2, 4'h3, 4'h3,
+  4'h3, 4'h3, 4'h3, 4'h3, 4'h3, 4'h4, 4'h4, 4'h3,
   4'h4, 4'h4, 4'h4, 4'h4, 4'h5, 4'h5, 4'h5, 4'h5,
   4'h5, 4'h5, 4'h5, 4'h5, 4'h6, 4'h6, 4'h6, 4'h6,
   4'h6, 4'h6, 4'h6, 4'h6, 4'h6, 4'h6, 4'h6, 4'h6,
@@ -141,9 +141,9 @@ endfunction
 
 // Entry 255 first, entry 0 last
 localparam logic [1023:0] RTT_REP_SIN = {
-  4'h0, 4'h0, 4'hf, 4'hf, 4'hf, 4'hf, 4'hf, 4'hf,
-  4'he, 4'he, 4'he, 4'he, 4'he, 4'he, 4'hd, 4'hd,
-  4'hd, 4'hd, 4'hd, 4'hd, 4'hd, 4'hc, 4'hc, 4'hc,
+  4'h0, 4'h0, 4'hf, 4'h0, 4'hf, 4'hf, 4'hf, 4'hf,
+  4'he, 4'he, 4'he, 4'hd, 4'he, 4'he, 4'hd, 4'hd,
+  4'hd, 4'hd, 4'hd, 4'hd, 4'hd, 4'hc, 4'hc, 4'hd,
   4'hc, 4'hc, 4'hc, 4'hc, 4'hb, 4'hb, 4'hb, 4'hb,
   4'hb, 4'hb, 4'hb, 4'hb, 4'ha, 4'ha, 4'ha, 4'ha,
   4'ha, 4'ha, 4'ha, 4'ha, 4'ha, 4'ha, 4'ha, 4'ha,
@@ -153,13 +153,13 @@ localparam logic [1023:0] RTT_REP_SIN = {
   4'h9, 4'h9, 4'h9, 4'h9, 4'h9, 4'h9, 4'h9, 4'ha,
   4'ha, 4'ha, 4'ha, 4'ha, 4'ha, 4'ha, 4'ha, 4'ha,
   4'ha, 4'ha, 4'ha, 4'hb, 4'hb, 4'hb, 4'hb, 4'hb,
-  4'hb, 4'hb, 4'hb, 4'hc, 4'hc, 4'hc, 4'hc, 4'hc,
+  4'hb, 4'hb, 4'hb, 4'hc, 4'hc, 4'hc, 4'hc, 4'hd,
   4'hc, 4'hc, 4'hd, 4'hd, 4'hd, 4'hd, 4'hd, 4'hd,
-  4'hd, 4'he, 4'he, 4'he, 4'he, 4'he, 4'he, 4'hf,
-  4'hf, 4'hf, 4'hf, 4'hf, 4'hf, 4'h0, 4'h0, 4'h0,
-  4'h0, 4'h0, 4'h1, 4'h1, 4'h1, 4'h1, 4'h1, 4'h1,
-  4'h2, 4'h2, 4'h2, 4'h2, 4'h2, 4'h2, 4'h3, 4'h3,
-  4'h3, 4'h3, 4'h3, 4'h3, 4'h3, 4'h4, 4'h4, 4'h4,
+  4'hd, 4'he, 4'he, 4'hd, 4'he, 4'he, 4'he, 4'hf,
+  4'hf, 4'hf, 4'hf, 4'h0, 4'hf, 4'h0, 4'h0, 4'h0,
+  4'h0, 4'h0, 4'h1, 4'h0, 4'h1, 4'h1, 4'h1, 4'h1,
+  4'h2, 4'h2, 4'h2, 4'h3, 4'h2, 4'h2, 4'h3, 4'h3,
+  4'h3, 4'h3, 4'h3, 4'h3, 4'h3, 4'h4, 4'h4, 4'h3,
   4'h4, 4'h4, 4'h4, 4'h4, 4'h5, 4'h5, 4'h5, 4'h5,
   4'h5, 4'h5, 4'h5, 4'h5, 4'h6, 4'h6, 4'h6, 4'h6,
   4'h6, 4'h6, 4'h6, 4'h6, 4'h6, 4'h6, 4'h6, 4'h6,
@@ -169,10 +169,10 @@ localparam logic [1023:0] RTT_REP_SIN = {
   4'h7, 4'h7, 4'h7, 4'h7, 4'h7, 4'h7, 4'h7, 4'h6,
   4'h6, 4'h6, 4'h6, 4'h6, 4'h6, 4'h6, 4'h6, 4'h6,
   4'h6, 4'h6, 4'h6, 4'h5, 4'h5, 4'h5, 4'h5, 4'h5,
-  4'h5, 4'h5, 4'h5, 4'h4, 4'h4, 4'h4, 4'h4, 4'h4,
+  4'h5, 4'h5, 4'h5, 4'h4, 4'h4, 4'h4, 4'h4, 4'h3,
   4'h4, 4'h4, 4'h3, 4'h3, 4'h3, 4'h3, 4'h3, 4'h3,
-  4'h3, 4'h2, 4'h2, 4'h2, 4'h2, 4'h2, 4'h2, 4'h1,
-  4'h1, 4'h1, 4'h1, 4'h1, 4'h1, 4'h0, 4'h0, 4'h0
+  4'h3, 4'h2, 4'h2, 4'h3, 4'h2, 4'h2, 4'h2, 4'h1,
+  4'h1, 4'h1, 4'h1, 4'h0, 4'h1, 4'h0, 4'h0, 4'h0
 };
 
 function automatic logic signed [3:0] rtt_rep_sin(input logic [7:0] rom_phase);

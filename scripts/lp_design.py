@@ -9,9 +9,9 @@ from pathlib import Path
 
 def main():
     parser = argparse.ArgumentParser(description="Write design.json for the low-power copy: RTL from the copy, "
-                                                 "the project's own bench, and the cases and model of release 1.1.")
+                                                 "the project's own bench, and the cases and model of the project.")
     parser.add_argument("copy", type=Path, help="the low-power copy, relative to the project's root")
-    parser.add_argument("release", type=Path, help="the release 1.1 copy that gives the cases and the model")
+    parser.add_argument("release", type=Path, help="the folder that gives the cases and the model (the project itself)")
     parser.add_argument("output", type=Path)
     args = parser.parse_args()
 
@@ -27,7 +27,7 @@ def main():
     design["files"] = [copy + name for name in design["files"]]
     design["inc"] = [copy + name for name in design["inc"]]
 
-    # Keep the bench in tb/ and point its cases and the model at release 1.1
+    # Keep the bench in tb/ and point its cases and the model at the project
     bench = design["bench"]
     if any(not name.startswith("tb/") for name in bench["files"]):
         print(f"lp_design: FAIL the bench lists {bench['files']}, expected files in tb/", file=sys.stderr)

@@ -1,4 +1,9 @@
 # ECO 1: replica table on release 1.0
+#
+# Make does not read this file: release 1.1's function is in the RTL, model
+# and cases, and release 1.1.1 is laid out from them. The file ran as
+# mk/signoff_eco1.mk at commit 143e819, where make eco1-signoff builds the
+# ECO with eco/replica_table.patch and the flow/eco1_*.tcl stages.
 
 ECO1 := $(BUILD)/eco1
 ECO1_SRC := $(ECO1)/src
