@@ -109,6 +109,7 @@ module baarn_rtt #(
   logic [7:0]  write_address;
   logic [63:0] res_wdata;
   logic        done;
+  logic        done_counted;
   logic        write_pair;
 
   rtt_regs #(
@@ -134,6 +135,7 @@ module baarn_rtt #(
     .frame        (frame),
     .busy         (busy),
     .done         (done),
+    .done_counted (done_counted),
     .res_we       (res_we),
     .res_ren      (res_ren),
     .res_raddr    (res_raddr),
@@ -181,6 +183,7 @@ module baarn_rtt #(
     .coarse        (coarse),
     .step_count    (step_count),
     .disarm        (disarm),
+    .done_counted  (done_counted),
     .frame         (frame),
     .free          (free),
     .done          (done),

@@ -25,6 +25,7 @@ module rtt_capture (
   output logic [31:0]        coarse,
   output logic [8:0]         step_count,
   output logic               disarm,
+  output logic               done_counted,
   output logic               frame,
 
   // Correlator and timestamp
@@ -82,6 +83,9 @@ module rtt_capture (
   logic [1:0]  pair_state0_next;
   logic [1:0]  pair_state1_next;
   logic [8:0]  step_count_next;
+  logic        run0;
+  logic        run1;
+  logic        counted;
   logic        pair_free_next;
   logic        ready_next;
 
@@ -129,7 +133,13 @@ module rtt_capture (
     end
   end
 
-  assign step_count_next = arm_set ? 9'd0 : step_count + {8'd0, complete};
+  // A step belongs to the run in which its first sample was accepted. Each
+  // pair keeps a flag, set by a first sample outside the arming cycle and
+  // cleared by arming, so a step started before the arming is captured and
+  // written at the index it took but counts in neither count.
+  assign counted         = complete & (pair ? run1 : run0);
+  assign done_counted    = done & (done_pair ? run1 : run0);
+  assign step_count_next = arm_set ? 9'd0 : step_count + {8'd0, counted};
   assign pair_free_next  = pair_next ? (pair_state1_next == FREE) : (pair_state0_next == FREE);
 
   // Offer a sample next cycle only as the ready table allows
@@ -157,7 +167,7 @@ module rtt_capture (
       pair_state0 <= pair_state0_next;
       pair_state1 <= pair_state1_next;
       step_count  <= step_count_next;
-      disarm      <= complete & (step_count == 9'd255) & ~arm_set;
+      disarm      <= counted & (step_count == 9'd255) & ~arm_set;
       frame       <= restart | drop | stray;
       if (start | restart) begin
         index <= 9'd1;
@@ -170,6 +180,23 @@ module rtt_capture (
   end
 
   assign pair_busy = {pair_state1 != FREE, pair_state0 != FREE};
+
+  // Mark each pair's step as one of the present run
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run0 <= 1'b0;
+      run1 <= 1'b0;
+    end else if (arm_set) begin
+      run0 <= 1'b0;
+      run1 <= 1'b0;
+    end else if (start | restart) begin
+      if (pair) begin
+        run1 <= 1'b1;
+      end else begin
+        run0 <= 1'b1;
+      end
+    end
+  end
 
   // Count sample periods
   always_ff @(posedge clk or negedge rst_n) begin

@@ -27,6 +27,7 @@ module rtt_regs #(
   input  logic        frame,
   input  logic        busy,
   input  logic        done,
+  input  logic        done_counted,
 
   // Result SRAM
   input  logic        res_we,
@@ -134,7 +135,7 @@ module rtt_regs #(
       event_frame <= frame | (event_frame & ~(write & (held_addr == ADDR_EVENTS) & held_wdata[1]));
       if (arm_set) begin
         result_count <= 9'd0;
-      end else if (done & ~result_count[8]) begin
+      end else if (done_counted & ~result_count[8]) begin
         result_count <= result_count + 9'd1;
       end
       rtt_irq <= irq_en & event_done;
