@@ -181,17 +181,17 @@ are:
    * - ``mdm_first`` on a sample while a step is being captured, engine
        armed
      - that step is abandoned and writes no result, this sample starts a new
-       step in the same pair with the same result index, ``EVENTS.FRAME`` is
-       set
+       step in the same pair, which takes STEP_COUNT as its result index,
+       ``EVENTS.FRAME`` is set
    * - ``mdm_first`` on a sample while a step is being captured, engine
        disarmed
      - that step is abandoned and writes no result, the sample is accepted
        and discarded, ``EVENTS.FRAME`` is set
    * - sample without ``mdm_first`` while no step is being captured, ready high
      - the sample is accepted and discarded, ``EVENTS.FRAME`` is set
-   * - 256 steps completed since arming
-     - ``CTRL.ARM`` is cleared in the cycle after sample 399 of the 256th step
-       is accepted, and no further step starts until software arms again
+   * - 256th step started since arming
+     - ``CTRL.ARM`` is cleared in the cycle after its sample 399 is accepted,
+       and no further step starts until software arms again
 
 Timing of a step
 ~~~~~~~~~~~~~~~~
@@ -271,11 +271,12 @@ to them are ignored.
      - bits 63:32 of result entry k
 
 ``CTRL.ARM`` written from 0 to 1 arms the engine and clears STEP_COUNT and
-RESULT_COUNT, so the next step writes entry 0. Writing 1 while it is already
-1 changes nothing. Writing 0 disarms. STEP_COUNT counts steps whose sample
-399 has been accepted since arming, and RESULT_COUNT the results written
-since arming. Both count to 256. A step takes STEP_COUNT as its result index
-when its first sample is accepted. BUSY is 1 while any step is being
+RESULT_COUNT. Writing 1 while it is already 1 changes nothing. Writing 0
+disarms. STEP_COUNT counts the steps started since arming whose sample 399
+has been accepted, and RESULT_COUNT their results written. A step started
+before the arming completes and writes its entry but counts in neither. Both
+count to 256. A step takes STEP_COUNT as its result index when its first
+sample is accepted. BUSY is 1 while any step is being
 captured, waits for the correlator, is correlated or waits for its result.
 
 ``EVENTS.DONE`` is set by every result write and ``EVENTS.FRAME`` by every

@@ -95,13 +95,13 @@ captured, as :doc:`interface` details. Two framing errors are handled:
 
 * A sample with ``mdm_first`` high while a step is being captured (a step cut
   short, or a misplaced first sample) abandons that step. The sample starts a
-  new step in the same bank pair, with its own context and the same result
-  index. The abandoned step writes no result.
+  new step in the same bank pair, with its own context. The abandoned step
+  writes no result.
 * A sample without ``mdm_first`` while no step is being captured is accepted
   and discarded.
 
-Both set the ``FRAME`` event. After 256 completed steps since arming, the
-engine disarms itself and accepts no further first sample until software
+Both set the ``FRAME`` event. After sample 399 of the 256th step started
+since arming, the engine disarms itself and accepts no further first sample until software
 arms it again, which restarts at result entry 0.
 
 Datapath formats
@@ -366,7 +366,7 @@ Result entry
      - zero
 
 The entry of the step with result index *k* is written to result SRAM
-address *k*. Result indices count completed steps from 0 after arming.
+address *k*. Result indices count the steps started since arming, from 0.
 
 Pipeline
 --------
