@@ -160,7 +160,8 @@ output and is high in a cycle only when the conditions below hold.
    * - step being captured, next sample index 0 to 398
      - 1
    * - step being captured, next sample index 399
-     - 1 only when the correlator can start the step in the next cycle
+     - 1 from 407 *P* + 1 cycles after the previous step's sample 399 was
+       accepted (2,443 at 6 lanes)
 
 ``mdm_ready`` depends only on this state, never on ``mdm_valid`` or the
 offered fields. A sample offered while ``mdm_ready`` is 0 simply waits. The

@@ -60,8 +60,8 @@ built with 6 lanes (*P* = 6), so the result is written 2,461 cycles
 24 us. At 8 lanes (*P* = 4) it would be 1,647 cycles (14.02 us), and at 12
 lanes (*P* = 3) 1,240 cycles (10.6 us).
 
-The correlator takes 2,442 cycles a step at 6 lanes, so the engine sustains
-about 19 MS/s in bursts. At 8 MS/s it idles for about 3,400 cycles a step.
+In bursts a step takes 2,443 cycles at 6 lanes, so the engine sustains
+19.24 MS/s. At 8 MS/s it idles for about 3,400 cycles a step.
 
 Time base
 ---------
