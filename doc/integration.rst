@@ -383,7 +383,9 @@ step. The bench runs of run 011's sign-off gave:
      - 20,943 ns
      - at most 24,000 ns
    * - Sustained sample rate, modem offering every cycle
-     - 20,560 ksps
+     - 20,560 ksps over bench run ``burst``, a finite burst whose first
+       steps fill both bank pairs, and 19,239 ksps in a long burst (400
+       samples per 2,443 cycles, 20.79 us)
      - at least 8,000 ksps
 
 Known weaknesses
