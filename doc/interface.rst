@@ -164,7 +164,8 @@ output and is high in a cycle only when the conditions below hold.
        accepted (2,443 at 6 lanes)
 
 ``mdm_ready`` depends only on this state, never on ``mdm_valid`` or the
-offered fields. A sample offered while ``mdm_ready`` is 0 simply waits. The
+offered fields. ``mdm_ready`` follows a change of ``CTRL.ARM`` one cycle
+after the register. A sample offered while ``mdm_ready`` is 0 simply waits. The
 next pair is free once the result of the step that last used it has been
 written, so in bursts the first sample of every other step waits for that
 result, and sample 399 waits for the correlator.
