@@ -281,8 +281,8 @@ count to 256. A step takes STEP_COUNT as its result index when its first
 sample is accepted. BUSY is 1 while any step is being
 captured, waits for the correlator, is correlated or waits for its result.
 
-``EVENTS.DONE`` is set by every result write and ``EVENTS.FRAME`` by every
-framing error. Writing 1 to a bit clears it. ``rtt_irq`` is high while
+``EVENTS.DONE`` is set by every result write, and ``EVENTS.FRAME`` by every
+framing error in the cycle after the framing sample's transfer. Writing 1 to a bit clears it. ``rtt_irq`` is high while
 ``CTRL.IRQ_EN`` and ``EVENTS.DONE`` are both 1, one cycle after they become
 so.
 
