@@ -306,7 +306,9 @@ released through a two-flop synchronizer of its clock.
        ``reg_ack`` is blocked from two to three ``clk_reg`` edges after
        ``rst_core_n`` falls. An access requested meanwhile is held and
        performed once the core leaves reset. Registers and counters return
-       to their reset values, and the SRAM contents are undefined.
+       to their reset values, and the SRAM contents are undefined. Hold
+       ``rst_core_n`` low for at least three ``clk_reg`` periods, so that
+       the core-in-reset flag sees every core reset.
    * - ``rst_reg_n`` low
      - ``reg_ack`` is low and requests are ignored. An access that the core
        has already started completes inside the block, and a request cut

@@ -327,14 +327,16 @@ afterwards, because ARM is 0. The core's read-data hold register is not
 reset.
 
 The register port sees the core reset through a core-in-reset flag,
-``rst_core_n`` synchronized to ``clk_reg`` by two flops. While the flag is
-set, no access is acknowledged. An access already requested is held and is
-performed by the core after it leaves reset, so its outcome is that of an
-access made after the reset. The flag is set two to three ``clk_reg`` edges
-after ``rst_core_n`` falls. In that window an acknowledge can still arrive
-for an access that the core performed before the reset. Such a write took
-effect and was then cleared by the reset. An acknowledge is never given for
-an access that the core did not perform.
+``rst_core_n`` synchronized to ``clk_reg`` by two flops. Hold ``rst_core_n``
+low for at least three ``clk_reg`` periods, so that the core-in-reset flag
+sees every core reset. While the flag is set, no access is acknowledged. An
+access already requested is held and is performed by the core after it
+leaves reset, so its outcome is that of an access made after the reset. The
+flag is set two to three ``clk_reg`` edges after ``rst_core_n`` falls. In
+that window an acknowledge can still arrive for an access that the core
+performed before the reset. Such a write took effect and was then cleared by
+the reset. An acknowledge is never given for an access that the core did not
+perform.
 
 A register port reset (``rst_reg_n`` low) holds ``reg_ack`` low and ignores
 requests. Only the request level is reset. The held address, write data and
