@@ -187,8 +187,9 @@ are:
        ``EVENTS.FRAME`` is set
    * - ``mdm_first`` on a sample while a step is being captured, engine
        disarmed
-     - that step is abandoned and writes no result, the sample is accepted
-       and discarded, ``EVENTS.FRAME`` is set
+     - that step is abandoned and writes no result, its pair is freed at
+       once and the next step takes it, the sample is accepted and
+       discarded, ``EVENTS.FRAME`` is set
    * - sample without ``mdm_first`` while no step is being captured, ready high
      - the sample is accepted and discarded, ``EVENTS.FRAME`` is set
    * - 256th step started since arming
