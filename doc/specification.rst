@@ -81,7 +81,8 @@ which its first sample is offered, that is, the first of the cycles with
 that same cycle is not included. The step's time of arrival is therefore
 measured from the sample period in which the modem offered the sample, even
 when back-pressure delays the transfer. The modem must not withdraw a sample
-that it has offered.
+that it has offered. A first sample still offered when a core reset ends
+counts from the first cycle after the reset.
 
 The turnaround and group delay of a step are the values of the
 ``TURNAROUND`` and ``GROUP_DELAY`` registers in the cycle in which its first
