@@ -224,8 +224,10 @@ Clocks
 ------
 
 Both clocks enter on the south edge and are asynchronous to each other. The
-register port crosses between them inside the block. Insertion delays from
-the timing models, as their minimum and maximum clock tree paths, are:
+register port crosses between them inside the block. ``clk_reg`` may be
+slower than 40 MHz and may stop while no access is in flight. Insertion
+delays from the timing models, as their minimum and maximum clock tree
+paths, are:
 
 .. list-table::
    :header-rows: 1
