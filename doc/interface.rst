@@ -216,8 +216,7 @@ cycle. For a read, ``reg_rdata`` is valid in that cycle. The requester may
 start the next access in the following cycle. An access takes about 4
 ``clk_reg`` cycles plus 6 ``clk_core`` cycles, and the exact number is free.
 
-Addresses are word addresses. Reads of unlisted addresses return 0 and writes
-to them are ignored.
+Addresses are word addresses.
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +271,9 @@ to them are ignored.
      - R
      - undefined
      - bits 63:32 of result entry k
+
+Writes to unlisted addresses and to read-only registers and bits are
+ignored, and unlisted addresses and unused bits read 0.
 
 ``CTRL.ARM`` written from 0 to 1 arms the engine and clears STEP_COUNT and
 RESULT_COUNT. Writing 1 while it is already 1 changes nothing. Writing 0
