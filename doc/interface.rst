@@ -308,10 +308,10 @@ access cycle. Where it meets the hardware in that cycle:
    * - write of COARSE in a cycle with ``mdm_tick`` high
      - the written value is taken and the tick is lost
    * - write of CTRL with ARM = 1 in the cycle the hardware clears ARM after
-     the 256th step
+       the 256th step
      - ARM is cleared
    * - write of TURNAROUND or GROUP_DELAY in the cycle a first sample is
-     accepted
+       accepted
      - the step takes the old value
    * - read of STATUS or EVENTS in the cycle of an update
      - returns the value before the update

@@ -321,10 +321,10 @@ therefore the edge flag. Otherwise the fit uses the neighbours in time order:
 
 with the quotient truncated toward zero. This is the parabola's vertex offset
 in units of 1/1024 quarter sample. Because the earlier neighbour is always
-strictly smaller than the peak, den is negative and never zero, |num| <= |den|,
-and q lies in -511 to 512. The divider works on the magnitudes |num| x 512
-and |den| and produces 10 quotient bits, two per stage, and the sign is
-applied afterwards.
+strictly smaller than the peak, den is negative and never zero,
+``|num| <= |den|``, and q lies in -511 to 512. The divider works on the
+magnitudes ``|num|`` x 512 and ``|den|`` and produces 10 quotient bits, two
+per stage, and the sign is applied afterwards.
 
 Time of arrival
 ~~~~~~~~~~~~~~~
