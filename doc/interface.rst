@@ -165,8 +165,8 @@ output and is high in a cycle only when the conditions below hold.
 
 ``mdm_ready`` depends only on this state, never on ``mdm_valid`` or the
 offered fields. ``mdm_ready`` follows a change of ``CTRL.ARM`` one cycle
-after the register. A sample offered while ``mdm_ready`` is 0 simply waits. The
-next pair is free once the result of the step that last used it has been
+after the register. A sample offered while ``mdm_ready`` is 0 simply waits.
+The next pair is free once the result of the step that last used it has been
 written, so in bursts the first sample of every other step waits for that
 result, and sample 399 waits for the correlator.
 
@@ -281,13 +281,13 @@ disarms. STEP_COUNT counts the steps started since arming whose sample 399
 has been accepted, and RESULT_COUNT their results written. A step started
 before the arming completes and writes its entry but counts in neither. Both
 count to 256. A step takes STEP_COUNT as its result index when its first
-sample is accepted. BUSY is 1 while any step is being
-captured, waits for the correlator, is correlated or waits for its result.
+sample is accepted. BUSY is 1 while any step is being captured, waits for
+the correlator, is correlated or waits for its result.
 
 ``EVENTS.DONE`` is set by every result write, and ``EVENTS.FRAME`` by every
-framing error in the cycle after the framing sample's transfer. Writing 1 to a bit clears it. ``rtt_irq`` is high while
-``CTRL.IRQ_EN`` and ``EVENTS.DONE`` are both 1, one cycle after they become
-so.
+framing error in the cycle after the framing sample's transfer. Writing 1 to
+a bit clears it. ``rtt_irq`` is high while ``CTRL.IRQ_EN`` and
+``EVENTS.DONE`` are both 1, one cycle after they become so.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

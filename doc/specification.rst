@@ -102,8 +102,8 @@ captured, as :doc:`interface` details. Two framing errors are handled:
   and discarded.
 
 Both set the ``FRAME`` event. After sample 399 of the 256th step started
-since arming, the engine disarms itself and accepts no further first sample until software
-arms it again, which restarts at result entry 0.
+since arming, the engine disarms itself and accepts no further first sample
+until software arms it again, which restarts at result entry 0.
 
 Datapath formats
 ----------------
