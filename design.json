@@ -54,7 +54,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 10,
+    "seconds": 7,
     "plusargs": [
       "+test=workload",
       "+test=burst",
@@ -63,7 +63,10 @@
       "+test=regs",
       "+test=framing",
       "+test=corners",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=rearm_capture",
+      "+test=rearm_result",
+      "+test=rearm_wrap"
     ]
   },
   "spec": "doc/specification.rst",
