@@ -45,7 +45,7 @@ unit-rtt-replica: unit-C-tools
 	    rtl/rtt_replica.sv tests/unit/rtt_replica/tb_rtt_replica.sv
 	$(call unit_c_run,$(UNIT_C)/rtt_replica/tb.vvp,$(UNIT_C)/rtt_replica/run.log,rtt_replica)
 
-# Framing, back-pressure, coarse count and the 256-step disarm
+# Framing, back-pressure, coarse count, counting by run and the 256-step disarm
 unit-rtt-capture: unit-C-tools
 	@mkdir -p $(UNIT_C)/rtt_capture
 	$(UNIT_C_IVERILOG) -o $(UNIT_C)/rtt_capture/tb.vvp rtl/rtt_capture.sv tests/unit/rtt_capture/tb_rtt_capture.sv

@@ -24,6 +24,7 @@ module tb_rtt_capture;
   logic [31:0]        coarse;
   logic [8:0]         step_count;
   logic               disarm;
+  logic               done_counted;
   logic               frame;
   logic               free = 1'b1;
   logic               done = 1'b0;
@@ -160,12 +161,22 @@ module tb_rtt_capture;
     if (wrong != 0) fail($sformatf("%s: %0d capture words wrong in pair %0d", what, wrong, pair));
   endtask
 
-  task automatic release_pair(input bit pair);
+  task automatic release_pair(input bit pair, input bit counted = 1'b1);
     @(negedge clk);
     done      = 1'b1;
     done_pair = pair;
+    #1;
+    if (done_counted !== counted) fail($sformatf("done_counted is %b for the result of pair %0d, expected %b", done_counted, pair, counted));
     @(negedge clk);
     done = 1'b0;
+  endtask
+
+  // Pulse arm_set with ARM already high, as arming again does
+  task automatic arm_again();
+    @(negedge clk);
+    arm_set = 1'b1;
+    @(negedge clk);
+    arm_set = 1'b0;
   endtask
 
   longint c0;
@@ -265,6 +276,46 @@ module tb_rtt_capture;
     if (coarse !== 32'hFFFF_FFF0) fail("COARSE write lost or a tick counted");
     else $display("PASS rtt_capture: COARSE write takes the value, tick lost");
 
+    // Arm again while a step is captured: it keeps its index but counts nowhere
+    $display("rtt_capture: step started before the arming");
+    fork
+      step(400, 1, 16'h3C3D, c0);
+      begin
+        repeat (100) @(posedge clk);
+        arm_again();
+      end
+    join
+    repeat (4) @(posedge clk);
+    check_context(1'b0, 16'h3C3D, 4, c0, "step started before the arming");
+    if (step_count !== 9'd0) fail($sformatf("step count %0d after a step started before the arming", step_count));
+    step(400, 0, 16'h4E4F, c1);
+    repeat (4) @(posedge clk);
+    check_context(1'b1, 16'h4E4F, 0, c1, "first step after the arming");
+    if (step_count !== 9'd1) fail($sformatf("step count %0d after the first step of the new run", step_count));
+    release_pair(1'b1, 1'b1);
+    release_pair(1'b0, 1'b0);
+    if (step_count !== 9'd1) fail("a result changed the step count");
+    else $display("PASS rtt_capture: step started before the arming not counted, the next one counted");
+
+    // Arm again in the cycle that accepts sample 399 of a step
+    $display("rtt_capture: sample 399 in the arming cycle");
+    fork
+      step(400, 0, 16'h5A5B, c0);
+      begin
+        do @(negedge clk); while (!(mdm_valid && mdm_ready && dut.capturing && dut.index == 9'd399));
+        arm_set = 1'b1;
+        @(negedge clk);
+        arm_set = 1'b0;
+        if (cap_last !== 1'b1) fail("arm_set missed the cycle of sample 399");
+      end
+    join
+    repeat (4) @(posedge clk);
+    check_context(1'b0, 16'h5A5B, 1, c0, "step completed in the arming cycle");
+    if (step_count !== 9'd0) fail($sformatf("step count %0d after sample 399 in the arming cycle", step_count));
+    release_pair(1'b0, 1'b0);
+    if (step_count !== 9'd0) fail("a result of the old run changed the step count");
+    else $display("PASS rtt_capture: sample 399 in the arming cycle not counted");
+
     // Run to 256 steps since arming and check the disarm
     $display("rtt_capture: 256 steps");
     @(negedge clk);
@@ -306,6 +357,11 @@ module tb_rtt_capture;
       $finish;
     end
     $fatal(1, "FAIL rtt_capture: %0d errors", errors);
+  end
+
+  // done_counted only with done
+  always @(posedge clk) begin
+    if (rst_n && done_counted && !done) fail("done_counted without done");
   end
 
   // Check the disarm pulse lands in the cycle after sample 399 of step 256
