@@ -31,7 +31,7 @@ HELP += "  synth floorplan pdn place   run the flow up to that stage (THREADS=$(
         "  flow                        the flow to placement with its reports, checks and picture" \
         "  flow-reports                placed timing at the slow and fast corners" \
         "  flow-checks                 floorplan, supply, scan chain, fanout and constraint checks" \
-        "  flow-stages                 stage balance of the s<N>_ pipeline registers at the slow corner" \
+        "  flow-stages                 stage balance of pipeline stages s1 to s11 at the slow corner" \
         "  flow-picture                layout picture of the placed design" \
         "  flow-tests                  show that each flow check fails on a bad input" \
         "  signoff-early               signoff --early on the placed database" \

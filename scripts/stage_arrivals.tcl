@@ -29,6 +29,34 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend stage_pins($stage) [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"]
 }
 if {![array size stage_pins]} { error "stage_arrivals: no s<N>_ registers in $::env(CHECK_DB)" }
+if {[info exists stage_pins(11)]} { error "stage_arrivals: s11_ registers found, but s11 is the result SRAM's inputs" }
+
+# Take the result SRAM's inputs as stage s11
+# The s10 registers drive u_result with no register between, so its data,
+# address and enables end the pipeline's last stage.
+set result_macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_result.* [$inst getName]]} { lappend result_macros $inst }
+}
+if {[llength $result_macros] != 1} {
+    error "stage_arrivals: [llength $result_macros] u_result macros in $::env(CHECK_DB), 1 expected"
+}
+set result_macro [lindex $result_macros 0]
+set result_name [$result_macro getName]
+set connected {}
+foreach iterm [$result_macro getITerms] {
+    if {[$iterm getNet] ne "NULL"} { lappend connected [[$iterm getMTerm] getName] }
+}
+foreach pin [get_pins -of_objects [get_cells $result_name]] {
+    if {![regexp {^(A_DIN|A_ADDR|A_WEN|A_MEN)(\[\d+\])?$} [get_name $pin] -> port]} continue
+    if {[get_name $pin] ni $connected} continue
+    lappend stage_pins(11) $pin
+    incr result_ports($port)
+}
+foreach port {A_DIN A_ADDR A_WEN A_MEN} {
+    if {![info exists result_ports($port)]} { error "stage_arrivals: $result_name has no connected $port pin" }
+}
+puts "stage_arrivals: s11 is [llength $stage_pins(11)] input pins of $result_name ([array get result_ports])"
 
 # Latest slow-corner arrival of the built tree at a clock pin
 proc clock_arrival {pin} {
@@ -47,7 +75,7 @@ proc clock_arrival {pin} {
 # Write the worst path into each stage
 set handle [open $::env(STAGE_REPORT) w]
 puts $handle "# Written by scripts/stage_arrivals.tcl from $::env(CHECK_DB), parasitics from $parasitics"
-puts $handle "# stage registers path_ns slack_ns endpoint"
+puts $handle "# stage endpoints path_ns slack_ns endpoint"
 foreach stage [lsort -integer [array names stage_pins]] {
     set ends [find_timing_paths -to $stage_pins($stage) -path_delay max -corner slow -group_path_count 1 -sort_by_slack]
     if {![llength $ends]} { error "stage_arrivals: no timed path reaches stage $stage" }
