@@ -60,6 +60,8 @@ expect unrepaired_fanout "drive more than 20 loads" env CHECK_DB="$out/floorplan
 expect stage_spread "stages are more than 1.5 ns faster" python3 scripts/check_stages.py tests/flow/stages_unbalanced.txt
 expect stage_report "cannot be read" python3 scripts/check_stages.py tests/flow/stages_unreadable.txt
 expect stage_missing "No such file" python3 scripts/check_stages.py "$work/no_such_report.txt"
+expect stage_result_missing "has no line for s11" python3 scripts/check_stages.py tests/flow/stages_no_result.txt
+expect stage_result_short "faster than the slowest (.* ns): s11" python3 scripts/check_stages.py tests/flow/stages_result_short.txt
 expect skew_wide "spread by more than 0.6 ns" python3 scripts/check_clock_skew.py tests/flow/skew_wide.txt 0.6
 expect skew_report "cannot be read" python3 scripts/check_clock_skew.py tests/flow/skew_unreadable.txt 0.6
 expect skew_corner "no register line for the fast corner" python3 scripts/check_clock_skew.py tests/flow/skew_no_fast.txt 0.6
