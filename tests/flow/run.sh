@@ -47,6 +47,7 @@ breaks tests/flow/bad_floorplan.tcl "$out/place.odb" "$work/bad_floorplan.odb"
 breaks tests/flow/break_supply.tcl "$out/pdn.odb" "$work/break_supply.odb"
 breaks tests/flow/break_chain.tcl "$out/place.odb" "$work/break_chain.odb"
 breaks tests/flow/wire_above.tcl "$out/place.odb" "$work/wire_above.odb"
+breaks tests/flow/cut_result_inputs.tcl "$out/place.odb" "$work/cut_result_inputs.odb"
 
 expect macro_overlap "overlaps" env CHECK_DB="$work/bad_floorplan.odb" "${openroad_run[@]}" scripts/check_floorplan.tcl
 expect macro_facing "pins do not face the logic\|pins miss the logic" env CHECK_DB="$work/bad_floorplan.odb" "${openroad_run[@]}" scripts/check_floorplan.tcl
@@ -62,6 +63,8 @@ expect stage_report "cannot be read" python3 scripts/check_stages.py tests/flow/
 expect stage_missing "No such file" python3 scripts/check_stages.py "$work/no_such_report.txt"
 expect stage_result_missing "has no line for s11" python3 scripts/check_stages.py tests/flow/stages_no_result.txt
 expect stage_result_short "faster than the slowest (.* ns): s11" python3 scripts/check_stages.py tests/flow/stages_result_short.txt
+expect stage_result_inputs "has no connected A_DIN pin" env CHECK_DB="$work/cut_result_inputs.odb" FLOW_SDC=sdc/func.sdc FLOW_CORNERS=slow \
+    STAGE_REPORT="$work/stage_arrivals_cut.txt" "${openroad_run[@]}" scripts/stage_arrivals.tcl
 expect skew_wide "spread by more than 0.6 ns" python3 scripts/check_clock_skew.py tests/flow/skew_wide.txt 0.6
 expect skew_report "cannot be read" python3 scripts/check_clock_skew.py tests/flow/skew_unreadable.txt 0.6
 expect skew_corner "no register line for the fast corner" python3 scripts/check_clock_skew.py tests/flow/skew_no_fast.txt 0.6
