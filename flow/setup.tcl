@@ -63,3 +63,115 @@ proc save_stage {name} {
     write_db $::out/$name.odb
     puts "$name: wrote $::out/$name.odb"
 }
+
+# Latest slow-corner clock arrival at a register's clock pin
+proc launch_arrival {pin} {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ slow \S+ \S+ \^ \(clock prop\)} [$path tag]]} continue
+        if {$latest eq "" || [$path arrival] > $latest} { set latest [$path arrival] }
+    }
+    $paths finish
+    if {$latest eq ""} { error "setup: [get_full_name $pin] has no slow clock arrival" }
+    return $latest
+}
+
+# Delay the short paths into the result SRAM's data inputs
+# Each delay cell goes on the load pin of the shortest path that has the most
+# setup slack, and only where that slack exceeds floor (ns), so the sum's carry
+# paths keep their length. Read a path's pins before any other query, since
+# the next timing update frees the path.
+proc delay_result_inputs {margin floor} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    set left {}
+    foreach endpoint [get_pins u_result.u_sram/A_DIN*] {
+        for {set step 0} {$step < 4} {incr step} {
+            set ends [find_timing_paths -to $endpoint -path_delay min -corner fast]
+            if {![llength $ends]} break
+            set end [lindex $ends 0]
+            set hold [expr {[$end slack] * 1e9}]
+            if {$hold >= $margin} break
+            set pins [[$end path] pins]
+
+            set best ""
+            set best_slack 0.0
+            foreach pin $pins {
+                if {[get_name $pin] eq "CLK"} break
+                if {[get_property $pin direction] ne "input"} continue
+                set slack [get_property $pin slack_max]
+                if {$slack > $best_slack} {
+                    set best $pin
+                    set best_slack $slack
+                }
+            }
+            if {$best eq "" || $best_slack < $floor} {
+                lappend left [get_full_name $endpoint]
+                break
+            }
+            set net [get_full_name [get_nets -of_objects $best]]
+            lassign [[sta::sta_to_db_inst [$best instance]] getLocation] x y
+            insert_buffer -net [string map {[ \\[ ] \\]} $net] -load_pins $best -buffer_cell sg13g2_dlygate4sd3_1 \
+                -buffer_name result_hold -net_name result_hold_net \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            incr added
+        }
+    }
+    return [list $added $left]
+}
+
+# Keep the result write stage s11 within the stage balance
+# Hold repair puts its delay cells on the sum's operand nets, which also start
+# the carry paths, and s11 then ran 2 ns longer than any other stage. Take the
+# delay cells off every path into A_DIN longer than limit (ns from the
+# launching clock pin) and put the hold delay on the short branches instead.
+proc balance_result_stage {limit margin floor} {
+    set removed 0
+    set added 0
+    for {set round 1} {$round <= 8} {incr round} {
+        set ends [find_timing_paths -to [get_pins u_result.u_sram/A_DIN*] -path_delay max -corner slow \
+            -group_path_count 64 -endpoint_path_count 1 -sort_by_slack]
+        set paths {}
+        foreach end $ends {
+            lappend paths [list [$end data_arrival_time] [[$end path] pins]]
+        }
+
+        # Find the delay cells on the long paths
+        set cells {}
+        set longest 0.0
+        foreach path $paths {
+            lassign $path arrival pins
+            set clock ""
+            foreach pin $pins {
+                if {[get_name $pin] eq "CLK"} {
+                    set clock $pin
+                    break
+                }
+            }
+            if {$clock eq ""} continue
+            set length [expr {($arrival - [launch_arrival $clock]) * 1e9}]
+            set longest [expr {max($longest, $length)}]
+            if {$length <= $limit} continue
+            foreach pin $pins {
+                if {[get_name $pin] eq "CLK"} break
+                set cell [$pin instance]
+                if {[string match sg13g2_dlygate* [get_property $cell ref_name]]} { dict set cells [get_full_name $cell] 1 }
+            }
+        }
+        puts [format "balance: round %d, longest s11 path %.3f ns, %d delay cells on paths over %.2f ns" \
+            $round $longest [dict size $cells] $limit]
+        if {![dict size $cells]} break
+
+        # Move their delay to the short branches
+        remove_buffers {*}[dict keys $cells]
+        incr removed [dict size $cells]
+        lassign [delay_result_inputs $margin $floor] count left
+        incr added $count
+        if {[llength $left]} { puts "balance: no short branch for the hold delay of [llength $left] inputs, first [lindex $left 0]" }
+    }
+    puts "balance: removed $removed delay cells from the s11 carry paths and added $added on short branches"
+}
+
