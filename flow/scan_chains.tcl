@@ -32,9 +32,12 @@ proc net_source {net} {
 proc clock_of {inst} { return [net_source [[$inst findITerm CLK] getNet]] }
 
 # A first synchronizer stage takes its D from another clock domain or a constant
+# The core-in-reset flag samples rst_core_n as data, so a flop fed straight
+# from a reset port is a first stage too.
 proc first_stage {inst} {
     set source [net_source [[$inst findITerm D] getNet]]
-    if {$source eq "" || [[ord::get_db_block] findBTerm $source] ne "NULL"} { return 0 }
+    if {$source eq ""} { return 0 }
+    if {[[ord::get_db_block] findBTerm $source] ne "NULL"} { return [expr {$source in {rst_core_n rst_reg_n}}] }
     set master [[$source getMaster] getName]
     if {[string match sg13g2_tie* $master]} { return 1 }
     if {[$source findITerm CLK] ne "NULL" && [clock_of $source] ne [clock_of $inst]} { return 1 }
