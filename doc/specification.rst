@@ -441,6 +441,15 @@ accumulate. Stage s1 reads them directly, so no separate dump register is
 kept. The pair number travels with the last pass through every stage, and
 the timestamp reads that pair's context and releases that pair.
 
+Every stage's worst path must be within 1.5 ns of the slowest stage's at
+the slow corner, measured from the launching clock pin to the stage's
+register D pins, and for s11 to the result SRAM's ``A_DIN``, ``A_ADDR``,
+``A_WEN`` and ``A_MEN`` pins (``scripts/stage_arrivals.tcl``). The SRAM
+needs 0.32 ns of hold on ``A_DIN`` at the fast corner, so the short paths of
+the sum need delay cells. The flow puts them on the branches that carry no
+carry path, because on the operand nets they would lengthen s11 by about
+2 ns.
+
 Units
 -----
 
@@ -614,7 +623,10 @@ feed one row further down. A register that takes a bank pair's read data
 (``derot_in_i``, ``derot_in_q`` and the replica ``word``) sits halfway between
 the two pins, and ``read_hold`` sits under the result SRAM. These cells stay
 fixed through global placement. Every signal port gets a buffer before
-timing-driven placement, so that repair and the clock tree see it.
+timing-driven placement, so that repair and the clock tree see it. Every
+signal pin takes release 1.1's place, layer and size from
+``flow/pins_1.1.txt``, so that later releases drop into a top built with
+release 1.1.
 
 .. list-table::
    :header-rows: 1
