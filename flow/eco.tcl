@@ -217,13 +217,20 @@ if {$setup_before >= $setup_margin && $hold_before >= 0.0 && !$electrical_before
     puts "eco: buffered [dict size $sram_outputs] SRAM outputs, [dict size $sram_inputs] SRAM inputs and [dict size $bare_ports] ports"
 
     repair_design
+
+    # Delay the short paths into the result SRAM ahead of hold repair
+    # Removing a delay cell here breaks the incremental global route
+    # (GRT-0703), so the stage gives repair no reason to add one on a carry
+    # path instead of taking it off afterwards.
+    lassign [delay_result_inputs 0.15 3.5] count left
+    puts "eco: $count delay cells on short paths into the result SRAM, [llength $left] inputs without a short branch"
+
     # Hold gets 0.1 ns, because the reroute below moves the touched nets and
     # 0.03 ns left six scan-data endpoints 0.06 ns short at sign-off. Setup
     # gets 0.15 ns, because sign-off times the slow corner with 12% more
     # capacitance than this extraction, and a margin of 0.02 ns left four
     # SRAM read paths 0.057 ns short there.
     repair_timing -setup_margin [expr {$setup_margin * 1e9}] -hold_margin 0.1 -max_utilization 70
-    balance_result_stage 6.6 0.15 3.5
 
     # Legalize only the new and resized cells
     set locked {}
