@@ -89,7 +89,7 @@ proc delay_result_inputs {margin floor} {
     set added 0
     set left {}
     foreach endpoint [get_pins u_result.u_sram/A_DIN*] {
-        for {set step 0} {$step < 4} {incr step} {
+        for {set step 0} {$step < 12} {incr step} {
             set ends [find_timing_paths -to $endpoint -path_delay min -corner fast]
             if {![llength $ends]} break
             set end [lindex $ends 0]
@@ -125,53 +125,49 @@ proc delay_result_inputs {margin floor} {
 
 # Keep the result write stage s11 within the stage balance
 # Hold repair puts its delay cells on the sum's operand nets, which also start
-# the carry paths, and s11 then ran 2 ns longer than any other stage. Take the
-# delay cells off every path into A_DIN longer than limit (ns from the
-# launching clock pin) and put the hold delay on the short branches instead.
+# the carry paths, and s11 then ran 2 ns longer than any other stage. Take off
+# every delay cell in the fan-in of A_DIN that lies on a path longer than
+# limit (ns from the launching clock pin), judged by its setup slack, and put
+# the hold delay on the short branches instead.
 proc balance_result_stage {limit margin floor} {
+    set endpoints [get_pins u_result.u_sram/A_DIN*]
     set removed 0
     set added 0
     for {set round 1} {$round <= 8} {incr round} {
-        set ends [find_timing_paths -to [get_pins u_result.u_sram/A_DIN*] -path_delay max -corner slow \
-            -group_path_count 64 -endpoint_path_count 1 -sort_by_slack]
-        set paths {}
-        foreach end $ends {
-            lappend paths [list [$end data_arrival_time] [[$end path] pins]]
+        set ends [find_timing_paths -to $endpoints -path_delay max -corner slow]
+        if {![llength $ends]} { error "setup: no path into the result SRAM's A_DIN pins" }
+        set end [lindex $ends 0]
+        set arrival [$end data_arrival_time]
+        set slack [$end slack]
+        set pins [[$end path] pins]
+        set clock ""
+        foreach pin $pins {
+            if {[get_name $pin] eq "CLK"} {
+                set clock $pin
+                break
+            }
         }
+        if {$clock eq ""} { error "setup: the worst path into A_DIN has no launching register" }
+        set longest [expr {($arrival - [launch_arrival $clock]) * 1e9}]
+        set threshold [expr {$longest + $slack * 1e9 - $limit}]
 
-        # Find the delay cells on the long paths
+        # Find the delay cells whose slowest path is too long
         set cells {}
-        set longest 0.0
-        foreach path $paths {
-            lassign $path arrival pins
-            set clock ""
-            foreach pin $pins {
-                if {[get_name $pin] eq "CLK"} {
-                    set clock $pin
-                    break
-                }
-            }
-            if {$clock eq ""} continue
-            set length [expr {($arrival - [launch_arrival $clock]) * 1e9}]
-            set longest [expr {max($longest, $length)}]
-            if {$length <= $limit} continue
-            foreach pin $pins {
-                if {[get_name $pin] eq "CLK"} break
-                set cell [$pin instance]
-                if {[string match sg13g2_dlygate* [get_property $cell ref_name]]} { dict set cells [get_full_name $cell] 1 }
-            }
+        foreach cell [get_fanin -to $endpoints -flat -only_cells] {
+            if {![string match sg13g2_dlygate* [get_property $cell ref_name]]} continue
+            set output [get_pins -of_objects $cell -filter "direction == output"]
+            if {[get_property $output slack_max] < $threshold} { lappend cells [get_full_name $cell] }
         }
         puts [format "balance: round %d, longest s11 path %.3f ns, %d delay cells on paths over %.2f ns" \
-            $round $longest [dict size $cells] $limit]
-        if {![dict size $cells]} break
+            $round $longest [llength $cells] $limit]
 
         # Move their delay to the short branches
-        remove_buffers {*}[dict keys $cells]
-        incr removed [dict size $cells]
+        if {[llength $cells]} { remove_buffers {*}$cells }
+        incr removed [llength $cells]
         lassign [delay_result_inputs $margin $floor] count left
         incr added $count
         if {[llength $left]} { puts "balance: no short branch for the hold delay of [llength $left] inputs, first [lindex $left 0]" }
+        if {![llength $cells] && !$count} break
     }
     puts "balance: removed $removed delay cells from the s11 carry paths and added $added on short branches"
 }
-
