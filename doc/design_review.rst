@@ -94,9 +94,16 @@ A row whose test has not run yet says so.
      - blocks sign-off
      - Scaling enters the timestamp adder, the rounded sum drives the SRAM
        pins, and the squares are split as reduction and final add.
-     - stage-balance script on placed timing, which passes in run 003
-       (0.93 ns spread), and in ``make signoff`` on the placed design and
-       the extracted ECO layout, which pass in run 009 (1.085 and 1.067 ns)
+     - stage-balance script on s1 to s11, s11 being the result SRAM's
+       ``A_DIN``, ``A_ADDR``, ``A_WEN`` and ``A_MEN`` pins, in ``make
+       signoff`` on the placed design and the extracted ECO layout, and seen
+       to fail on a report without s11 and on one with s11 too short. Runs
+       009 to 015 measured s1 to s10 only (1.085 and 1.067 ns in run 009),
+       and s11 was timed once by hand at placement in run 003 (6.14 ns).
+       On release 1.1.1's first layout s11 failed at 8.039 ns, with hold
+       delay cells on the sum's carry paths (run 016a). The flow now puts
+       that delay on the short branches, and run 016 passes with
+       @@R10@@
    * - R11
      - With 492,000 um2 of cells the 4:1 core at 53% is narrower than the
        SRAM row with 40 um channels.

@@ -219,9 +219,9 @@ if {$setup_before >= $setup_margin && $hold_before >= 0.0 && !$electrical_before
     repair_design
 
     # Delay the short paths into the result SRAM ahead of hold repair
-    # Removing a delay cell here breaks the incremental global route
-    # (GRT-0703), so the stage gives repair no reason to add one on a carry
-    # path instead of taking it off afterwards.
+    # This leaves repair no reason to put a delay cell on a carry path of
+    # stage s11. Any that it still puts there is swapped for a buffer after
+    # repair, since removing it would break the incremental global route.
     lassign [delay_result_inputs 0.15 3.5] count left
     puts "eco: $count delay cells on short paths into the result SRAM, [llength $left] inputs without a short branch"
 
@@ -231,6 +231,7 @@ if {$setup_before >= $setup_margin && $hold_before >= 0.0 && !$electrical_before
     # capacitance than this extraction, and a margin of 0.02 ns left four
     # SRAM read paths 0.057 ns short there.
     repair_timing -setup_margin [expr {$setup_margin * 1e9}] -hold_margin 0.1 -max_utilization 70
+    balance_result_stage 6.6 0.15 3.5 swap
 
     # Legalize only the new and resized cells
     set locked {}

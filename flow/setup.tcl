@@ -128,8 +128,10 @@ proc delay_result_inputs {margin floor} {
 # the carry paths, and s11 then ran 2 ns longer than any other stage. Take off
 # every delay cell in the fan-in of A_DIN that lies on a path longer than
 # limit (ns from the launching clock pin), judged by its setup slack, and put
-# the hold delay on the short branches instead.
-proc balance_result_stage {limit margin floor} {
+# the hold delay on the short branches instead. On a routed design the cells
+# are swapped for buffers, because removing one breaks the incremental global
+# route (GRT-0703).
+proc balance_result_stage {limit margin floor {action remove}} {
     set endpoints [get_pins u_result.u_sram/A_DIN*]
     set removed 0
     set added 0
@@ -162,12 +164,15 @@ proc balance_result_stage {limit margin floor} {
             $round $longest [llength $cells] $limit]
 
         # Move their delay to the short branches
-        if {[llength $cells]} { remove_buffers {*}$cells }
+        if {[llength $cells] && $action eq "remove"} { remove_buffers {*}$cells }
+        if {$action eq "swap"} {
+            foreach cell $cells { replace_cell [get_cells $cell] sg13g2_buf_1 }
+        }
         incr removed [llength $cells]
         lassign [delay_result_inputs $margin $floor] count left
         incr added $count
         if {[llength $left]} { puts "balance: no short branch for the hold delay of [llength $left] inputs, first [lindex $left 0]" }
         if {![llength $cells] && !$count} break
     }
-    puts "balance: removed $removed delay cells from the s11 carry paths and added $added on short branches"
+    puts "balance: took $removed delay cells off the s11 carry paths ($action) and added $added on short branches"
 }

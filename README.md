@@ -15,22 +15,61 @@ its ports and registers in [doc/interface.rst](doc/interface.rst), the
 review findings in [doc/design_review.rst](doc/design_review.rst), and the
 hand-off views in [doc/integration.rst](doc/integration.rst).
 
-## Release 1.2 (in progress)
+## Release 1.1.1
+
+Release 1.1.1 is release 1.1's function with one defect mended, laid out
+once from the project's RTL. It is commit @@COMMIT@@, signed off by run 016
+([runs/016-release-1.1.1.rst](runs/016-release-1.1.1.rst)).
+
+* Counting after arming. A step whose first sample was accepted before
+  `CTRL.ARM` went from 0 to 1 used to count in the new run: its sample 399
+  raised STEP_COUNT, its result raised RESULT_COUNT, and the next step of
+  the new run took a result index past entry 0. Now each bank pair keeps a
+  flag, set with the step's first sample and cleared by arming, which gates
+  both counts and the self-disarm after 256 steps. Such a step still
+  completes, writes its entry at the index that it took and sets
+  `EVENTS.DONE`. The interface and specification state the rule. Bench runs
+  `rearm_capture`, `rearm_result` and `rearm_wrap` fail on release 1.1's
+  RTL (STATUS `00020002`, `00010002` and `00010003` where `00010001` is
+  due) and pass on 1.1.1.
+* Stage balance on 11 stages. The stage-balance script now takes the result
+  SRAM's `A_DIN`, `A_ADDR`, `A_WEN` and `A_MEN` pins as stage s11, and the
+  check requires every stage from s1 to s11. Earlier releases were measured
+  on s1 to s10 only. On the first 1.1.1 layout s11 measured 8.039 ns
+  against 5.673 to 6.748 ns for the other stages, because hold repair had
+  put 2.2 ns of delay cells on the sum's carry paths. The flow now moves
+  that hold delay to the short branches (`balance_result_stage` in
+  `flow/setup.tcl`, after hold repair in the clock-tree, global-route and
+  ECO stages).
+
+Release 1.1's replica table is now in the RTL, model and cases, so the
+flow builds 1.1.1 from the project itself, on release 1.0's floorplan, with
+every signal pin at release 1.1's place, layer and size
+(`flow/pins_1.1.txt`). Ports, pins, pin order and outline are release
+1.1's. The clock tree, the timing models and the insertion delays are new,
+so a top built with release 1.1 must read the 1.1.1 views
+([doc/integration.rst](doc/integration.rst)).
+
+@@RESULTS@@
+
+## Release 1.2 (in progress, deferred)
 
 Release 1.2 is a low-power build of release 1.1's function, meant as a
 drop-in replacement with the same ports, pin shapes, pin order, outline and
-clock insertion seen from the top. It is NOT signed off. Its figures below
-come from the closing run 015 ([runs/015-closing-run.rst](runs/015-closing-run.rst)):
-`make signoff THREADS=8 SIGNOFF_JOBS=8` in a fresh clone of commit e3a8ca5
-with an empty build folder and an empty `HOME`, 4 h 19 min. That run signed
-off releases 1.0 and 1.1 again (SIGNOFF PASS for `baarn_rtt` and
-`baarn_rtt_eco1`, `runs/signoff.csv` unchanged) and failed in its 1.2 part.
+clock insertion seen from the top. It is NOT signed off, and its work is
+deferred behind release 1.1.1. Its RTL and scripts are the files in `lp/`,
+laid over a copy of the project in `build/lp/src`. The 1.2 copy of the
+capture unit carries the 1.1.1 mend, and its bench runs (`make lp-sim`)
+and function sign-off in CI pass with the three new runs. Its layout has
+not been run again since the mend: `make lp-flow`, `lp-prepare` and
+`lp-signoff` compare it with release 1.1's database
+(`build/eco1/flow/eco1.odb`, and `eco/insertion_1.1.txt`), which this tree
+no longer builds. At commit 143e819 they run as recorded below.
 
 Release 1.1's clock network takes 9.74 of its 16.58 mW, most of it in
 `sg13g2_buf_16` cells ahead of the clock gates that toggle every cycle
 (`scripts/power_table.py`, run 014's record). Release 1.2 changes the RTL
-and the clock tree, both laid over a copy of release 1.1 in `build/lp/src`
-from the committed files in `lp/`:
+and the clock tree:
 
 * Clock gates for every stage whose inputs move only after a sample or a
   replica read, so 86 flops remain ungated against 316. Every register is
@@ -41,12 +80,13 @@ from the committed files in `lp/`:
   root delay that keeps each clock's insertion at release 1.1's
   (`lp/flow/cts.tcl`, specification section Clock tree of release 1.2),
   trimmed again on the extracted layout by the ECO (`lp/flow/eco.tcl`).
-* Signal pins at release 1.1's places from `lp/flow/pins_1.1.txt`.
 
-Run 015's sign-off of `baarn_rtt_lp` gave `SIGNOFF FAIL: 26 passed;
-failed: frozen, antenna, slack, clocks`. Frozen, slack and clocks failed
-only because their `signoff/pending` rows had nothing left under them, so
-those rows are gone; antenna is a real miss:
+Its last closing run, run 015 at commit e3a8ca5
+([runs/015-closing-run.rst](runs/015-closing-run.rst)), gave `SIGNOFF
+FAIL: 26 passed; failed: frozen, antenna, slack, clocks` for
+`baarn_rtt_lp`. Frozen, slack and clocks failed only because their
+`signoff/pending` rows had nothing left under them, so those rows are
+gone; antenna is a real miss:
 
 | Target | Limit | Release 1.2 (run 015) | Release 1.1 (run 015) |
 | --- | --- | --- | --- |
@@ -61,40 +101,32 @@ those rows are gone; antenna is a real miss:
 | Models' insertion, clk_core fast | within 0.1 ns of 1.201 to 1.414 ns | 1.166 to 1.297 ns | 1.201 to 1.414 ns |
 | clk_core skew | at most 0.6 ns | 0.301 ns | 0.326 ns |
 | Static IR drop | at most 3% | 0.070% | 0.068% |
-| Latency, deadline, sample rate | 20 cycles, 24,000 ns, 8,000 ksps | 11 cycles, 20,943 ns, 20,560 ksps | the same |
 
-Closed for release 1.2: the power table of release 1.1 and its script,
-seen to fail on bad inputs; the RTL changes, with the register compare and
-the bench, coverage and mutants on the 1.2 RTL before layout (mutants 28 of
-30, control 18 of 20); the power target (9.49 mW in run 015); the sign-off
-configuration with the locked limits; pins, pin order and outline of
-release 1.1; setup, hold and clock-pin slew; the insertion check against
-release 1.1, seen to fail on bad inputs; CI on the 1.2 function checks. DRC
-with the kit's extra rules passed on run 015's 1.2 GDS (4,538 s, density
-not held by those rules).
+Closed for release 1.2 in run 015: the power table of release 1.1 and its
+script, seen to fail on bad inputs; the RTL changes, with the register
+compare and the bench, coverage and mutants on the 1.2 RTL before layout
+(mutants 28 of 30, control 18 of 20); the power target (9.49 mW); the
+sign-off configuration with the locked limits; pins, pin order and outline
+of release 1.1; setup, hold and clock-pin slew; the insertion check against
+release 1.1, seen to fail on bad inputs. DRC with the kit's extra rules
+passed on run 015's 1.2 GDS (4,538 s, density not held by those rules).
 
 Open for release 1.2, each a row of `signoff/pending`:
 
 * `baarn_rtt_lp:antenna`: the ECO's hold repair put a delay cell at the
   input of a port buffer 237 um from its pin, and its gate fails the ratio
   on that Metal2 run. Marking the input ports' nets do-not-touch during
-  the hold repair did not keep the cells off them (run 015c) and was taken
-  out again; the fix should address the port buffer's place, 237 um from
-  its pin.
+  the hold repair did not keep the cells off them (run 015c); the fix
+  should address the port buffer's place.
 * `lp_insertion_models`: the fast model's latest `clk_core` arrival is
-  0.117 ns early, since the 1.2 tree spreads 0.131 ns against 0.212. The
-  ECO's root trim now scores the models' earliest and latest arrival
-  beside the means and can size the root buffer or the first split. A
+  0.117 ns early, since the 1.2 tree spreads 0.131 ns against 0.212. A
   development ECO run on run 015's routed database (run 015a) sized one
   first-split buffer and then passed the insertion check at both corners,
   the thinnest figure being `clk_reg`'s slow model minimum at +0.098 ns.
 
-The root-trim change is in the committed `lp/flow/eco.tcl` and has run
-only as a development run of the ECO stage on run 015's routed database
-(run 015a), not through the project checks and sign-off. Not run yet
-on 1.2: the project's checks on its database (`make lp-checks`), a passing
-closing `make signoff`, DRC with the extra rules on a GDS with those ECO
-changes, and the `--release` run. Two new mutants survive the locked bench:
+Not run on 1.2: the project's checks on its database (`make lp-checks`), a
+passing closing sign-off, DRC with the extra rules on a GDS with the root
+trim, and the `--release` run. Two new mutants survive the locked bench:
 `rep_live` held open in a lane, and the spine word's load with `data_take`
 stuck at 0, which misses only replica word 0, kept at zero by release 1.1's
 table. Neither changes a port.
@@ -109,11 +141,17 @@ finding R16 and rows E1 to E5 of
 entries, so that every replica phase correlates with the same gain, and
 leaves replica word 0 zero, because the waveform's start reached it only on
 the late side of the peak. The RTL, model, case and test changes are the
-patch `eco/replica_table.patch`, which make applies to a copy of the project
-in `build/eco1/src`. The ECO stage replaces the next-state cone of the 32
+patch `eco/replica_table.patch`, which make applied to a copy of the project
+in `build/eco1/src`. The ECO stage replaced the next-state cone of the 32
 replica word registers in release 1.0's database, with every port, pin,
 clock-tree cell and clock wire kept, and `signoff/baarn_rtt_eco1.toml`
-signs it off with the same locked limits and a `[frozen]` table.
+signed it off with the same locked limits and a `[frozen]` table. The
+patch is now part of the RTL, model and cases, so the patch, the ECO make
+file (`eco/eco1.mk`), the ECO stages (`flow/eco1_*.tcl`,
+`scripts/eco_registers.tcl`, `scripts/eco_design.py`) and
+`signoff/baarn_rtt_eco1.toml` stay in the tree outside the build and CI.
+They run at commit 143e819, where `make signoff` builds release 1.0 and
+then release 1.1 by the ECO, as run 015 did.
 
 Run 013 ran `make signoff THREADS=8 SIGNOFF_JOBS=8` in a fresh clone at
 60f9e53 from an empty build folder, in one piece (2 h 47 min). It gave
@@ -172,7 +210,7 @@ netlist by itself.
 | Stage balance | within 1.5 ns | 1.057 ns, extracted ECO layout | 1.067 ns |
 | Fanout after placement | at most 20 | no net over 20 on the ECO database | 8 |
 | Static IR drop | 3% per rail | 0.068% | 0.055% |
-| Latency, deadline, sample rate | 20 cycles, 24,000 ns, 8,000 ksps | 11 cycles, 20,943 ns, 20,560 ksps | the same |
+| Latency, deadline, sample rate | 20 cycles, 24,000 ns, 8,000 ksps | 11 cycles, 20,943 ns, 20,560 ksps (bench run burst) | the same |
 | Cells | about 31,000 (estimate); planned 50,304 | 50,419 logic cells (sign-off size) | 50,288 |
 | Die, pins, pin order, clock tree | those of release 1.0 | unchanged (sign-off frozen) | |
 
@@ -184,11 +222,12 @@ empty build folder in one piece gave `SIGNOFF PASS baarn_rtt: 29 passed`
 with every script of the project's own passing, and `signoff run
 signoff/baarn_rtt.toml --release` on the same build gave `SIGNOFF PASS
 baarn_rtt: 30 passed`.
-Later commits add release 1.1 and change the project's checks, make files
-and documents, but none of release 1.0's RTL, model, cases, bench or stage
-scripts. Runs 012 and 013 rebuilt release 1.0 from an empty build folder,
-at commits 7914286 and 60f9e53, and signed it off again with every
-sign-off figure as in run 011. Their skew script printed 0.199 ns at the
+Commits up to 143e819 add release 1.1 and change the project's checks,
+make files and documents, but none of release 1.0's RTL, model, cases,
+bench or stage scripts. Runs 012, 013 and 015 rebuilt release 1.0 from an
+empty build folder, at commits 7914286, 60f9e53 and e3a8ca5, and signed it
+off again with every sign-off figure as in run 011. Release 1.1.1 changes
+the RTL, so release 1.0 is built at commit 143e819 or earlier. Their skew script printed 0.199 ns at the
 fast corner, where run 011's printed 0.200 ns. The RTL is frozen at commit 166aea5.
 Figures below name their run (`runs/`) and commit. The block is flat, so no
 timing across levels applies.
@@ -289,14 +328,18 @@ outline whatever the synthesized area.
 ## Verification
 
 The bench (`tb/baarn_rtt_tb.sv`) is written from the specification and
-reads the model's cases in `tests/cases/`. Its eight runs take about 6 s
-together (`make sim` in run 011's fresh clone): the 8 MS/s workload, a
+reads the model's cases in `tests/cases/`. Its eleven runs take about 6 s
+together (`make sim`, 5.2 s at commit 14d319c): the 8 MS/s workload, a
 burst, each reset alone in mid-traffic, the register map with reads meeting
-the result write, framing errors, the corner cases and 256 steps to the
-self-disarm. In run 011 sign-off's
-function checks pass: coverage 99.7% of lines and 99.3% of branches, and 28
-of 30 mutants caught (19 of 20 in control logic). Three survivors remain,
-each read as invisible at the ports:
+the result write, framing errors, the corner cases, 256 steps to the
+self-disarm, and arming again while a step is captured, while a step waits
+for its result, and right after the self-disarm with two results pending
+(`rearm_capture`, `rearm_result`, `rearm_wrap`). The three re-arming runs
+fail on release 1.1's RTL and pass on 1.1.1. Sign-off's function checks on
+1.1.1 (`signoff run --only lock,design,bench,coverage,mutants` at commit
+3ebc2c2, and again in run 016) pass: coverage 99.7% of lines and 99.3% of
+branches, and 28 of 30 mutants caught (19 of 20 in control logic). The
+three survivors are those of run 011, each read as invisible at the ports:
 
 * lane 4's enable for point 34 in the last pass: the peak search ignores
   that lane in that pass, and the lane's value is overwritten before use;
@@ -325,13 +368,13 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow
-through placement with its checks and the stage balance, `signoff run
---early` on the placed database, and for release 1.1 the patched copy's
-model, case and bias checks with `signoff run
-signoff/baarn_rtt_eco1.toml --only lock,design,bench`, and for release 1.2
-`signoff run signoff/baarn_rtt_lp.toml --only lock,design,bench,coverage,mutants`
-on its copy. It took 25 minutes at 4 threads beside a layout run (run 014).
+It runs the model's self-test, the case and bias checks (the bias check
+also seen to fail on the release 1.0 table), `signoff run --only
+lock,design,bench,coverage,mutants`, the flow through placement with its
+checks and the stage balance on 11 stages, `signoff run --early` on the
+placed database, and for release 1.2 `signoff run
+signoff/baarn_rtt_lp.toml --only lock,design,bench,coverage,mutants` on its
+copy. @@CI@@
 
 Sign-off's `lock` check compares `signoff/*.limits.toml` with the locked
 copies that are kept beside the project. A checkout without them, such as
@@ -348,23 +391,20 @@ Other targets:
 | `make model-test cases-check` | the model's self-test, and the committed cases against a fresh run |
 | `make synth floorplan pdn place` | the flow up to that stage, each stage saving its database in `build/flow` |
 | `make flow-checks` | floorplan, supply, scan plan and fanout checks on the placed design |
-| `make flow-stages flow-stages-eco` | stage balance on the placed design, or on the extracted ECO layout |
+| `make flow-stages flow-stages-eco` | stage balance of s1 to s11 on the placed design, or on the extracted ECO layout |
 | `make replica-bias` | the fitted time's error over random model steps (review finding R16), outside CI |
 | `make flow-tests` | each flow check run once on a bad input, where it must fail |
 | `make cts grt drt final eco` | the flow from placement through the clock tree, global and detailed routing, the final views and the ECO |
-| `make handoff` | GDS, LEF, Liberty and SPEF at the slow and fast corners, netlist, SPEF, SDC by mode and pin order, in `build/flow/handoff`, then read back as the top level would |
+| `make handoff` | GDS, LEF, both modes' Liberty and SPEF at the slow and fast corners, netlist, SPEF, SDC by mode and pin order, in `build/flow/handoff`, then read back as the top level would |
 | `make handoff-tests` | the view check run on five broken views, where it must fail |
 | `make scan-sim four-state` | the scan shift simulation through every chain, and the four-state simulation after reset |
 | `make replica-bias-check replica-bias-tests` | the bias check at `REPLICA_BIAS_SEED` (default 1), and the same check seen to fail on the release 1.0 table |
-| `make eco1-copy eco1-function` | the project with `eco/` applied in `build/eco1/src`, and its model, case, bias and bench checks |
-| `make eco1` | the patched synthesis, the register compare, the cone replacement, extraction, repair, GDS and pictures of release 1.1 in `build/eco1/flow` |
-| `make eco1-handoff eco1-checks` | the 1.1 views with shift-mode models, read back, and every project check on the ECO database |
-| `make lp-copy lp-sim lp-registers` | release 1.1's copy with `lp/` laid over it in `build/lp/src`, its bench runs, and the register compare of the 1.1 and 1.2 netlists |
-| `make lp-flow lp-prepare` | the 1.2 flow in its copy, then its views (shift models and insertion check included) and every project check on its database |
+| `make lp-copy lp-sim lp-registers` | a copy of the project with `lp/` laid over it in `build/lp/src`, its bench runs, and the register compare of the 1.1.1 and 1.2 netlists |
+| `make lp-flow lp-prepare` | the 1.2 flow in its copy, then its views (shift models and insertion check included) and every project check on its database; the insertion check and sign-off compare with release 1.1's database, which only commit 143e819 builds |
 | `make lp-compare` | release 1.1's and 1.2's sign-off figures side by side (`scripts/compare_reports.py`), which `make lp-signoff-run` also writes |
 | `make lp-power-estimate` | a power estimate of the 1.2 clock-tree database on the RTL workload's activity |
 | `make lp-signoff-run lp-power-table` | the sign-off run of `baarn_rtt_lp` and the power table of its report |
-| `make signoff` | everything above from a clean checkout: releases 1.0 and 1.2 built side by side, release 1.0's views, own checks and `signoff run --record`, then release 1.1 beside release 1.2's checks, then release 1.2's sign-off |
+| `make signoff` | release 1.1.1 from a clean checkout: the flow to the ECO'd GDS, its views, every project check and `signoff run signoff/baarn_rtt.toml --record` |
 
 `build/` can be a link to a cache folder. Stages are redone when the content
 of their inputs changes, and `THREADS` (default 4) is pinned so that runs
@@ -382,11 +422,11 @@ repeat exactly.
 | `tests/dft/` | the scan shift and four-state benches, and their bad inputs |
 | `tests/flow/`, `tests/handoff/` | bad inputs on which the flow and view checks must fail |
 | `sdc/` | constraints by mode |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and release 1.1's pin table; `eco1_*.tcl` are release 1.1's ECO stages, outside the build |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.2, locked limits and open items |
-| `eco/` | the release 1.1 patch of RTL, model, tables and cases, and release 1.1's clock insertion |
-| `lp/` | release 1.2's RTL, clock-tree, pin and ECO scripts, laid over release 1.1's copy, and its register list |
+| `signoff/` | sign-off configurations (`baarn_rtt.toml` for the project's release, now 1.1.1; `baarn_rtt_eco1.toml` for release 1.1 at commit 143e819; `baarn_rtt_lp.toml` for 1.2), locked limits and open items |
+| `eco/` | the release 1.1 patch and its make file, outside the build, and release 1.1's clock insertion |
+| `lp/` | release 1.2's RTL, clock-tree and ECO scripts, laid over a copy of the project, and its register list |
 | `tests/lp/`, `tests/power/`, `tests/power_table/`, `tests/insertion/` | bad inputs on which the register compare, power estimate, power table and insertion check must fail |
 | `runs/` | the run table and a record of each run that decided something |
 | `doc/` | specification, interface, design review and integration notes |
