@@ -116,6 +116,8 @@ repair_timing -setup_margin 0.3 -hold_margin 0.05 -repair_tns 100 -max_utilizati
 report_worst_slack -max
 report_worst_slack -min
 balance_result_stage 6.6 0.2 3.5
+speed_result_stage 6.3
+balance_result_stage 6.6 0.2 3.5
 report_worst_slack -max
 report_worst_slack -min
 

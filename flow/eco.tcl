@@ -231,6 +231,7 @@ if {$setup_before >= $setup_margin && $hold_before >= 0.0 && !$electrical_before
     # capacitance than this extraction, and a margin of 0.02 ns left four
     # SRAM read paths 0.057 ns short there.
     repair_timing -setup_margin [expr {$setup_margin * 1e9}] -hold_margin 0.1 -max_utilization 70
+    speed_result_stage 6.6
     balance_result_stage 6.6 0.15 3.5 swap
 
     # Legalize only the new and resized cells

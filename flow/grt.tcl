@@ -37,6 +37,8 @@ set_max_capacitance 0.04 $sram_outputs
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup_margin -0.3 -hold_margin 0.1 -repair_tns 50 -max_utilization 70
 balance_result_stage 6.6 0.2 3.5
+speed_result_stage 6.3
+balance_result_stage 6.6 0.2 3.5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 estimate_parasitics -global_routing

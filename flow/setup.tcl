@@ -123,6 +123,48 @@ proc delay_result_inputs {margin floor} {
     return [list $added $left]
 }
 
+# Length of the worst path into the result SRAM's data inputs
+# Returns the path's length from its launching clock pin and the length
+# that the clock period allows it, both in ns.
+proc result_stage_length {} {
+    set ends [find_timing_paths -to [get_pins u_result.u_sram/A_DIN*] -path_delay max -corner slow]
+    if {![llength $ends]} { error "setup: no path into the result SRAM's A_DIN pins" }
+    set end [lindex $ends 0]
+    set arrival [$end data_arrival_time]
+    set slack [$end slack]
+    set clock ""
+    foreach pin [[$end path] pins] {
+        if {[get_name $pin] eq "CLK"} {
+            set clock $pin
+            break
+        }
+    }
+    if {$clock eq ""} { error "setup: the worst path into A_DIN has no launching register" }
+    set length [expr {($arrival - [launch_arrival $clock]) * 1e9}]
+    return [list $length [expr {$length + $slack * 1e9}]]
+}
+
+# Repair the paths into the result SRAM's data inputs to the stage limit
+# Timing repair leaves weak drivers on the sum's long wires while the period
+# allows it, and s11 then ran 1.5 ns past the fastest stage. A maximum delay
+# that allows limit (ns) from the launching clock pin is set for this repair
+# alone.
+proc speed_result_stage {limit} {
+    lassign [result_stage_length] length allowed
+    if {$length <= $limit} {
+        puts [format "speed: longest s11 path %.3f ns, within %.2f ns" $length $limit]
+        return
+    }
+    set period [expr {[get_property [get_clocks clk_core] period]}]
+    set bound [expr {$period - ($allowed - $limit)}]
+    set endpoints [get_pins u_result.u_sram/A_DIN*]
+    set_max_delay $bound -to $endpoints
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+    unset_path_exceptions -to $endpoints
+    lassign [result_stage_length] after
+    puts [format "speed: longest s11 path %.3f ns before, %.3f ns after repair to %.3f ns" $length $after $bound]
+}
+
 # Keep the result write stage s11 within the stage balance
 # Hold repair puts its delay cells on the sum's operand nets, which also start
 # the carry paths, and s11 then ran 2 ns longer than any other stage. Take off
