@@ -102,8 +102,10 @@ A row whose test has not run yet says so.
        and s11 was timed once by hand at placement in run 003 (6.14 ns).
        On release 1.1.1's first layout s11 failed at 8.039 ns, with hold
        delay cells on the sum's carry paths (run 016a). The flow now puts
-       that delay on the short branches, and run 016 passes with
-       @@R10@@
+       that delay on the short branches and repairs the paths into
+       ``A_DIN`` to the stage limit, and run 016 passes with 0.980 ns over
+       s1 to s11 on the extracted ECO layout (s11 6.180 ns, the slowest
+       stage s10 at 6.700 ns)
    * - R11
      - With 492,000 um2 of cells the 4:1 core at 53% is narrower than the
        SRAM row with 40 um channels.

@@ -4,15 +4,56 @@ Baarn-RTT integration notes
 ``baarn_rtt`` is delivered as one flat hard block for a single instance per
 chip. It sits between the modem to the north and the application subsystem
 to the south, and it uses Metal1 to TopMetal1. TopMetal2 is left to the top
-level, including over the block. The figures on this page come from run 011
-(``runs/011-release.rst``) unless another run is named. Release 1.1's come
-from its closing run, run 013, which repeats run 012's.
+level, including over the block. The figures on this page are release
+1.1.1's, from run 016 (``runs/016-release-1.1.1.rst``), unless another run
+is named.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 has release 1.1's function with one change: a step whose
+first sample was accepted before ``CTRL.ARM`` went from 0 to 1 counts in
+neither STEP_COUNT nor RESULT_COUNT, nor in the self-disarm after 256
+steps (see :doc:`interface`). It is a new layout of the whole block from
+the RTL, on the same floorplan. The outline, the pin shapes and places, the
+pin order and the ports are release 1.1's, so the block drops into the same
+place in the top level. The clock trees and the cells inside are new, so
+the timing models and the clock insertion delays change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.1.1
+   * - ``clk_core`` model insertion, slow
+     - 2.73 to 3.12 ns
+     - 2.55 to 2.98 ns
+   * - ``clk_core`` model insertion, fast
+     - 1.20 to 1.41 ns
+     - 1.10 to 1.34 ns
+   * - ``clk_reg`` model insertion, slow
+     - 0.72 to 0.79 ns
+     - 0.67 to 0.73 ns
+   * - ``clk_reg`` model insertion, fast
+     - 0.32 to 0.35 ns
+     - 0.30 to 0.33 ns
+   * - ``clk_core`` mean arrival, slow and fast
+     - 3.23, 1.40 ns
+     - 3.10, 1.33 ns
+   * - ``clk_reg`` mean arrival, slow and fast
+     - 0.93, 0.40 ns
+     - 0.94, 0.40 ns
+
+A top level that balanced its clocks against release 1.1's models must
+read the 1.1.1 views and check its clock balance and hold again.
 
 Release 1.2
 -----------
 
 Release 1.2 is a low-power build of release 1.1's function, built from its
-own RTL through the whole flow. Nothing changes at the pins: the outline,
+own RTL through the whole flow. Its work is deferred behind release 1.1.1,
+and its RTL carries the 1.1.1 change. Nothing changes at the pins: the outline,
 the pin shapes, the pin order and the ports are release 1.1's, which
 sign-off's frozen check holds against release 1.1's database. The function
 is release 1.1's cycle for cycle at the ports. What changes is the inside
@@ -75,10 +116,9 @@ release 1.1 without a change of floorplan, pins or clock budget. Only the
 replica word register's next-state logic is replaced, and timing repair
 then sizes and buffers cells wherever a path fell under its margins.
 
-``make eco1-handoff`` writes the views of release 1.1 into
-``build/eco1/flow/handoff`` and reads them back, and ``make signoff``
-builds them after release 1.0's. The folder holds the same files as
-release 1.0's, plus timing models of shift mode:
+At commit 143e819, ``make eco1-handoff`` writes the views of release 1.1
+into ``build/eco1/flow/handoff`` and reads them back. The folder holds the
+same files as release 1.0's, plus timing models of shift mode:
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +134,8 @@ The view check reads both families of models, functional and shift, with
 the same rules. In run 013 the shift models carry the same clock insertion
 delays as the functional ones (clk_core 2.73 to 3.12 ns slow and 1.20 to
 1.41 ns fast, clk_reg 0.72 to 0.79 ns and 0.32 to 0.35 ns), since the clock
-trees are the same. Release 1.0's views stay as they were and describe
-functional mode only.
+trees are the same. Release 1.0's views describe functional mode only.
+Release 1.1.1's views carry the shift models too.
 
 Views
 -----
@@ -116,6 +156,9 @@ Views
    * - ``baarn_rtt_slow.lib``, ``baarn_rtt_fast.lib``
      - timing models in functional mode at the slow (1.08 V, 125 C) and fast
        (1.32 V, -40 C) corners, each written in a session of its own
+   * - ``baarn_rtt_shift_slow.lib``, ``baarn_rtt_shift_fast.lib``
+     - timing models in scan shift mode (``scan_en`` and ``scan_mode`` at 1,
+       both clocks at 40 ns) at the same corners
    * - ``baarn_rtt.v``
      - netlist without filler cells
    * - ``baarn_rtt.spef``
@@ -130,10 +173,10 @@ Views
 
 Each timing model is timed on its own corner's SPEF. The models leave out
 the driving cell of the block's inputs, so that the top level counts its own
-drivers, and they carry the block's clock insertion delay in every arc. They
-describe functional mode only: ``scan_en`` and ``scan_mode`` are held at 0
-there and have no arcs, and the ``scan_in`` and ``scan_out`` arcs are those
-of functional mode.
+drivers, and they carry the block's clock insertion delay in every arc. In
+the functional models ``scan_en`` and ``scan_mode`` are held at 0 and have
+no arcs, and the ``scan_in`` and ``scan_out`` arcs are those of functional
+mode. The shift models hold both at 1.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -212,8 +255,8 @@ height of the block. Connect them from TopMetal2 with TopVia2 anywhere along
 their length. No other layer carries supply pins.
 
 The static IR-drop limit of 3% per rail is shared between the block and the
-top level, since their drops add. The block's own figure is 0.055% on
-``VSS`` and 0.055% on ``VDD`` (0.661 mV), at the typical corner with the
+top level, since their drops add. The block's own figure is 0.059% on
+``VSS`` and 0.067% on ``VDD`` (0.808 mV), at the typical corner with the
 power of the 8 MS/s workload. Sign-off feeds each rail at all of its
 TopMetal1 strap shapes as ideal sources, so the figure covers the drop from
 the straps down to the cells and leaves about 2.94% to the top level. A top
@@ -238,20 +281,21 @@ paths, are:
      - Fast, min
      - Fast, max
    * - ``clk_core``
-     - 2.73 ns
-     - 3.12 ns
-     - 1.20 ns
-     - 1.41 ns
+     - 2.55 ns
+     - 2.98 ns
+     - 1.10 ns
+     - 1.34 ns
    * - ``clk_reg``
-     - 0.72 ns
-     - 0.79 ns
-     - 0.32 ns
-     - 0.35 ns
+     - 0.67 ns
+     - 0.73 ns
+     - 0.30 ns
+     - 0.33 ns
 
 Sign-off's mean clock arrival at the registers, which the port budgets
-count from, is 3.23 ns at the slow corner and 1.40 ns at the fast corner on
-``clk_core``, and 0.93 and 0.40 ns on ``clk_reg``. The clock pins have
-80 fF (``clk_core``) and 43 fF (``clk_reg``) in the models.
+count from, is 3.10 ns at the slow corner and 1.33 ns at the fast corner on
+``clk_core``, and 0.94 and 0.40 ns on ``clk_reg``. The clock pins have
+102 fF at the slow corner and 92 fF at the fast corner (``clk_core``) and
+53 fF (``clk_reg``) in the models.
 
 Port budgets
 ------------
@@ -323,8 +367,8 @@ acknowledged normally, only later. The full rules are in :doc:`interface`.
 Scan
 ----
 
-There are 8 chains, from ``scan_in[k]`` to ``scan_out[k]``, of 474 to 477
-flops (3,802 in all). The tester holds ``scan_en`` and ``scan_mode`` at 1 and
+There are 8 chains, from ``scan_in[k]`` to ``scan_out[k]``, of 474 to 476
+flops (3,804 in all). The tester holds ``scan_en`` and ``scan_mode`` at 1 and
 runs both clocks at 25 MHz while it shifts. ``scan_mode`` bypasses the reset
 synchronizers with the reset ports, so keep both resets high throughout.
 Chain 7 ends with the ``clk_reg`` flops behind a lockup latch
@@ -362,17 +406,17 @@ core reset.
 Power
 -----
 
-The 8 MS/s workload of the testbench draws 16.56 mW in run 011's sign-off,
-at the typical corner (1.20 V, 25 C): 11.91 mW internal, 4.63 mW switching
+The 8 MS/s workload of the testbench draws 14.87 mW in run 016's sign-off,
+at the typical corner (1.20 V, 25 C): 10.52 mW internal, 4.33 mW switching
 and 0.01 mW leakage.
-The clock network takes 9.74 mW of it and the SRAMs 0.28 mW. The activity
+The clock network takes 8.02 mW of it and the SRAMs 0.28 mW. The activity
 comes from a simulation without cell delays, so glitch power is left out.
 
 Latency and deadline
 --------------------
 
 The testbench measures these at the ports, in every run that completes a
-step. The bench runs of run 011's sign-off gave:
+step. The bench runs of run 016's sign-off gave:
 
 .. list-table::
    :header-rows: 1

@@ -448,7 +448,9 @@ register D pins, and for s11 to the result SRAM's ``A_DIN``, ``A_ADDR``,
 needs 0.32 ns of hold on ``A_DIN`` at the fast corner, so the short paths of
 the sum need delay cells. The flow puts them on the branches that carry no
 carry path, because on the operand nets they would lengthen s11 by about
-2 ns.
+2 ns. It also repairs the paths into ``A_DIN`` to 6.3 ns from the launching
+clock pin, since the period alone leaves weak drivers on the sum's long
+wires.
 
 Units
 -----

@@ -181,3 +181,16 @@ placement report's standard-cell area plus the 412,060 um2 of the SRAMs.
      - 0 (router and sign-off; extra rules passed)
      - 1,229,856 after the ECO (1.2)
      - :doc:`015-closing-run`
+   * - 016
+     - ab0e24c
+     - release 1.1.1 from an empty build folder, ``make signoff``:
+       SIGNOFF PASS ``baarn_rtt`` and every project check, stage balance
+       on 11 stages (0.980 ns); layouts 016a to 016d before it each failed
+       one check (crossings, then s11 three times)
+     - +0.067 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 1,271,541 (sign-off standard cells and SRAMs)
+     - :doc:`016-release-1.1.1`

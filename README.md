@@ -8,7 +8,7 @@ quarter-sample phases, in 6 lanes, fits the correlation peak and writes a
 register port. It is hardened as one flat block, `baarn_rtt`, on IHP SG13G2
 at 117.5 MHz, with five kit SRAMs.
 
-![Routed and ECO'd layout of run 011](runs/figures/eco-011.png)
+![Routed and ECO'd layout of release 1.1.1, run 016](runs/figures/eco-016.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), the
@@ -18,7 +18,7 @@ hand-off views in [doc/integration.rst](doc/integration.rst).
 ## Release 1.1.1
 
 Release 1.1.1 is release 1.1's function with one defect mended, laid out
-once from the project's RTL. It is commit @@COMMIT@@, signed off by run 016
+once from the project's RTL. It is commit ab0e24c, signed off by run 016
 ([runs/016-release-1.1.1.rst](runs/016-release-1.1.1.rst)).
 
 * Counting after arming. A step whose first sample was accepted before
@@ -37,10 +37,13 @@ once from the project's RTL. It is commit @@COMMIT@@, signed off by run 016
   check requires every stage from s1 to s11. Earlier releases were measured
   on s1 to s10 only. On the first 1.1.1 layout s11 measured 8.039 ns
   against 5.673 to 6.748 ns for the other stages, because hold repair had
-  put 2.2 ns of delay cells on the sum's carry paths. The flow now moves
-  that hold delay to the short branches (`balance_result_stage` in
-  `flow/setup.tcl`, after hold repair in the clock-tree, global-route and
-  ECO stages).
+  put 2.2 ns of delay cells on the sum's carry paths, and without them the
+  sum's weak drivers on long wires still took it to 7.758 ns. The flow now
+  puts that hold delay on the short branches and repairs the paths into
+  `A_DIN` to the stage limit under a maximum delay set for that repair
+  alone (`balance_result_stage` and `speed_result_stage` in
+  `flow/setup.tcl`, called in the clock-tree, global-route and ECO
+  stages). s11 is 6.180 ns on the extracted layout of run 016.
 
 Release 1.1's replica table is now in the RTL, model and cases, so the
 flow builds 1.1.1 from the project itself, on release 1.0's floorplan, with
@@ -50,7 +53,56 @@ every signal pin at release 1.1's place, layer and size
 so a top built with release 1.1 must read the 1.1.1 views
 ([doc/integration.rst](doc/integration.rst)).
 
-@@RESULTS@@
+Run 016 ran `make signoff THREADS=8 SIGNOFF_JOBS=8` in a fresh clone of
+ab0e24c with an empty build folder and an empty `HOME`, in one piece (51
+min). It gave `SIGNOFF PASS baarn_rtt: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record` and `make signoff: every check passed`, so
+every project script passed on the 1.1.1 database: scan shift through all
+8 chains, four-state simulation of the RTL and the netlist, floorplan,
+supply, scan chains, fanout, constraints in both modes, skew and stage
+balance on the placed design and the extracted ECO layout, the model, case
+and bias checks, the view read-back with both modes' models, and each
+check's bad-input tests. `signoff run signoff/baarn_rtt.toml --release` on the same build
+gave `SIGNOFF PASS baarn_rtt: 30 passed; not applicable: frozen, rebuilt,
+levels, faults` in 565 s. Four earlier 1.1.1 layouts (016a to
+016d in the run record) each failed one check and led to a flow fix: scan
+chain 7 ended on the first stage of the core-in-reset synchronizer
+(crossings), and three times s11 ran long, first with hold delay cells on
+the carry paths and then with weak drivers left on its long wires.
+
+| Target | Limit | Release 1.1.1 (run 016) | Release 1.1 (run 013) |
+| --- | --- | --- | --- |
+| Counts after arming | steps started since arming only | `rearm_capture`, `rearm_result`, `rearm_wrap` pass | miss (STATUS `00020002`, `00010002`, `00010003`) |
+| Setup, both modes, every corner | met | +0.067 ns (sign-off) | +0.047 ns |
+| Hold, both modes, every corner | met | +0.073 ns (sign-off) | +0.071 ns |
+| Stage balance, extracted ECO layout | within 1.5 ns | 0.980 ns over s1 to s11 (s11 6.180 ns) | 1.057 ns over s1 to s10 only |
+| Skew on clk_core, extracted ECO layout | 0.6 ns | 0.474 ns slow, 0.232 ns fast | 0.427, 0.200 ns |
+| Fanout after placement | at most 20 | no net over 20 | no net over 20 |
+| Static IR drop | 3% per rail | 0.067% | 0.068% |
+| Power on the workload, typical | | 14.87 mW (clock group 8.02) | 16.58 mW (9.74) |
+| Latency, deadline | 20 cycles, 24,000 ns | 11 cycles, 20,943 ns | the same |
+| Cells | about 31,000 (estimate); planned 50,304 | 50,895 logic cells, 3,804 scan flops (sign-off size) | 50,419, 3,802 |
+| Die, pins, pin order | those of release 1.1 | the same outline, and every pin at release 1.1's place from `flow/pins_1.1.txt` | |
+
+Closed for release 1.1.1: the counting mend, with the interface and
+specification stating the rule and three bench runs seen to fail on
+release 1.1's RTL; the stage check on 11 stages, seen to fail on a report
+without s11, on one with s11 too short and on a database whose `A_DIN`
+pins are cut off (`make flow-tests`); the sign-off and every project check
+on the new database, in one closing run from an empty build folder; the
+views, shift-mode models included, read back; CI at aa6baff (the flow
+commits after it change only the clock-tree, global-route and ECO stages,
+which CI does not run).
+
+Open for release 1.1.1: nothing that sign-off or a target of the
+specification holds. The clock insertion delays differ from release 1.1's
+(`clk_core` 2.55 to 2.98 ns at slow against 2.73 to 3.12 ns, see
+[doc/integration.rst](doc/integration.rst)), which no target holds but a
+top built with release 1.1 must take in. The bench does not put a sample
+399 or a result write into the arming cycle itself; the capture unit test
+covers the first of these. The known weaknesses and unchecked items of
+release 1.0 below stand, except the replica bias, which release 1.1
+removed. The three mutants that survive the bench are those of run 011.
 
 ## Release 1.2 (in progress, deferred)
 
@@ -309,21 +361,24 @@ outline whatever the synthesized area.
 
 ## Targets
 
+Release 1.1.1's figures, from run 016 at commit ab0e24c unless the row says
+otherwise.
+
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Peak-to-timestamp latency | at most 20 cycles | 11 cycles | 011, 30017f2 |
-| Step deadline | at most 24,000 ns | 20,943 ns | 011, 30017f2 |
-| Sustained sample rate | at least 8,000 ksps | 20,560 ksps (burst) | 011, 30017f2 |
-| SRAM area | at least 412,000 um2 | 412,060 um2 | 011, 30017f2 |
-| Setup, both modes, every corner | met | +0.050 ns at slow (sign-off) | 011, 30017f2 |
-| Hold, both modes, every corner | met | +0.061 ns (sign-off) | 011, 30017f2 |
-| Port budgets | modem in 40%, ready, done and interrupt out 45%, register port 50% | set in the SDC of both modes and met within the slack above (sign-off sdc and slack) | 011, 30017f2 |
-| Skew on clk_core | 0.6 ns | 0.428 ns slow, 0.200 ns fast, extracted ECO layout | 011, 30017f2 |
-| Stage balance | within 1.5 ns | 1.085 ns placed, 1.067 ns extracted ECO layout | 011, 30017f2 |
-| Fanout after placement | at most 20 | 8 | 011, 30017f2 |
-| Static IR drop | 3% per rail | 0.055% VDD, 0.055% VSS, fed at every TopMetal1 strap | 011, 30017f2 |
-| Cells | about 31,000 (estimate); planned size 50,304 | 50,288 logic cells (sign-off size) | 011, 30017f2 |
-| Die | 4:1 at 53%, at most 2,170,000 um2 | 2,946.16 x 736.54 um (2,169,965 um2), 53.3% at the floorplan | 011, 30017f2 |
+| Peak-to-timestamp latency | at most 20 cycles | 11 cycles | 016, ab0e24c |
+| Step deadline | at most 24,000 ns | 20,943 ns | 016, ab0e24c |
+| Sustained sample rate | at least 8,000 ksps | 20,560 ksps over bench run `burst`, a finite burst whose first steps fill both bank pairs; 19,239 ksps in a long burst (2,443 cycles a step at 6 lanes, specification) | 016, ab0e24c |
+| SRAM area | at least 412,000 um2 | 412,060 um2 | 016, ab0e24c |
+| Setup, both modes, every corner | met | +0.067 ns at slow (sign-off) | 016, ab0e24c |
+| Hold, both modes, every corner | met | +0.073 ns (sign-off) | 016, ab0e24c |
+| Port budgets | modem in 40%, ready, done and interrupt out 45%, register port 50% | set in the SDC of both modes and met within the slack above (sign-off sdc and slack) | 016, ab0e24c |
+| Skew on clk_core | 0.6 ns | 0.474 ns slow, 0.232 ns fast, extracted ECO layout | 016, ab0e24c |
+| Stage balance | within 1.5 ns | 0.980 ns over s1 to s11 on the extracted ECO layout, 1.433 ns placed | 016, ab0e24c |
+| Fanout after placement | at most 20 | no net over 20 | 016, ab0e24c |
+| Static IR drop | 3% per rail | 0.067% VDD, 0.059% VSS, fed at every TopMetal1 strap | 016, ab0e24c |
+| Cells | about 31,000 (estimate); planned size 50,304 | 50,895 logic cells (sign-off size) | 016, ab0e24c |
+| Die | 4:1 at 53%, at most 2,170,000 um2 | 2,946.16 x 736.54 um (2,169,965 um2), 61.2% with the cells after the ECO | 016, ab0e24c |
 
 ## Verification
 
@@ -374,7 +429,8 @@ lock,design,bench,coverage,mutants`, the flow through placement with its
 checks and the stage balance on 11 stages, `signoff run --early` on the
 placed database, and for release 1.2 `signoff run
 signoff/baarn_rtt_lp.toml --only lock,design,bench,coverage,mutants` on its
-copy. @@CI@@
+copy. `.ci/run` passed in a fresh clone of commit aa6baff with an empty
+`HOME` in 767 s at 4 threads, beside a layout run.
 
 Sign-off's `lock` check compares `signoff/*.limits.toml` with the locked
 copies that are kept beside the project. A checkout without them, such as
