@@ -90,9 +90,7 @@ release 1.1's RTL; the stage check on 11 stages, seen to fail on a report
 without s11, on one with s11 too short and on a database whose `A_DIN`
 pins are cut off (`make flow-tests`); the sign-off and every project check
 on the new database, in one closing run from an empty build folder; the
-views, shift-mode models included, read back; CI at aa6baff (the flow
-commits after it change only the clock-tree, global-route and ECO stages,
-which CI does not run).
+views, shift-mode models included, read back; CI (`.ci/run`) at ab0e24c.
 
 Open for release 1.1.1: nothing that sign-off or a target of the
 specification holds. The clock insertion delays differ from release 1.1's
@@ -302,7 +300,8 @@ Closed:
   clocks, electrical, constrained, exceptions, sdc, power (16.56 mW), ir,
   drc (main rules), lvs, goals and, at the release, record. Setup is met at
   +0.050 ns and hold at +0.061 ns in both modes at every corner.
-  `runs/signoff.csv` is from run 010 and run 011 gives the same figures.
+  `runs/signoff.csv` held run 010's figures, which run 011 repeats, until
+  run 016 wrote release 1.1.1's into its `baarn_rtt` rows.
 * The project's own checks in the same run: scan shift through all 8
   chains, four-state simulation of the RTL and the netlist, floorplan,
   supply, scan chains, fanout, stage balance on the placed design and on
@@ -429,8 +428,8 @@ lock,design,bench,coverage,mutants`, the flow through placement with its
 checks and the stage balance on 11 stages, `signoff run --early` on the
 placed database, and for release 1.2 `signoff run
 signoff/baarn_rtt_lp.toml --only lock,design,bench,coverage,mutants` on its
-copy. `.ci/run` passed in a fresh clone of commit aa6baff with an empty
-`HOME` in 767 s at 4 threads, beside a layout run.
+copy. `.ci/run` passed in a fresh clone of commit ab0e24c with an empty
+`HOME` in 678 s at 4 threads, beside a sign-off run.
 
 Sign-off's `lock` check compares `signoff/*.limits.toml` with the locked
 copies that are kept beside the project. A checkout without them, such as
