@@ -13,11 +13,12 @@ Release 1.1.1
 
 Release 1.1.1 has release 1.1's function with one change: a step whose
 first sample was accepted before ``CTRL.ARM`` went from 0 to 1 counts in
-neither STEP_COUNT nor RESULT_COUNT, nor in the self-disarm after 256
-steps (see :doc:`interface`). It is a new layout of the whole block from
-the RTL, on the same floorplan. The outline, the pin shapes and places, the
-pin order and the ports are release 1.1's, so the block drops into the same
-place in the top level. The clock trees and the cells inside are new, so
+neither STEP_COUNT nor RESULT_COUNT, so its sample 399 is never the one
+that brings STEP_COUNT to 256 and disarms the engine (see
+:doc:`interface`). It is a new layout of the whole block from the RTL, on
+the same floorplan. The outline, the pin shapes and places, the pin order
+and the ports are release 1.1's, so the block drops into the same place in
+the top level. The clock trees and the cells inside are new, so
 the timing models and the clock insertion delays change:
 
 .. list-table::

@@ -192,9 +192,9 @@ are:
        discarded, ``EVENTS.FRAME`` is set
    * - sample without ``mdm_first`` while no step is being captured, ready high
      - the sample is accepted and discarded, ``EVENTS.FRAME`` is set
-   * - 256th step started since arming
-     - ``CTRL.ARM`` is cleared in the cycle after its sample 399 is accepted,
-       and no further step starts until software arms again
+   * - sample 399 that brings STEP_COUNT to 256
+     - ``CTRL.ARM`` is cleared in the cycle after it, and no further step
+       starts until software arms again
 
 Timing of a step
 ~~~~~~~~~~~~~~~~
@@ -308,7 +308,7 @@ access cycle. Where it meets the hardware in that cycle:
    * - write of COARSE in a cycle with ``mdm_tick`` high
      - the written value is taken and the tick is lost
    * - write of CTRL with ARM = 1 in the cycle the hardware clears ARM after
-       the 256th step
+       the sample 399 that brings STEP_COUNT to 256
      - ARM is cleared
    * - write of TURNAROUND or GROUP_DELAY in the cycle a first sample is
        accepted

@@ -101,8 +101,8 @@ captured, as :doc:`interface` details. Two framing errors are handled:
 * A sample without ``mdm_first`` while no step is being captured is accepted
   and discarded.
 
-Both set the ``FRAME`` event. After sample 399 of the 256th step started
-since arming, the engine disarms itself and accepts no further first sample
+Both set the ``FRAME`` event. After the sample 399 that brings STEP_COUNT to
+256, the engine disarms itself and accepts no further first sample
 until software arms it again, which restarts at result entry 0.
 
 Datapath formats
@@ -367,7 +367,9 @@ Result entry
      - zero
 
 The entry of the step with result index *k* is written to result SRAM
-address *k*. Result indices count the steps started since arming, from 0.
+address *k*. Result indices are taken from STEP_COUNT as :doc:`interface`
+describes, so they start at 0 after arming and skip no entry for an
+abandoned step.
 
 Pipeline
 --------

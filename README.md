@@ -26,12 +26,12 @@ once from the project's RTL. It is commit ab0e24c, signed off by run 016
   raised STEP_COUNT, its result raised RESULT_COUNT, and the next step of
   the new run took a result index past entry 0. Now each bank pair keeps a
   flag, set with the step's first sample and cleared by arming, which gates
-  both counts and the self-disarm after 256 steps. Such a step still
-  completes, writes its entry at the index that it took and sets
-  `EVENTS.DONE`. The interface and specification state the rule. Bench runs
-  `rearm_capture`, `rearm_result` and `rearm_wrap` fail on release 1.1's
-  RTL (STATUS `00020002`, `00010002` and `00010003` where `00010001` is
-  due) and pass on 1.1.1.
+  both counts, and the engine disarms itself after the sample 399 that
+  brings STEP_COUNT to 256. Such a step still completes, writes its entry
+  at the index that it took and sets `EVENTS.DONE`. The interface and
+  specification state the rule. Bench runs `rearm_capture`, `rearm_result`
+  and `rearm_wrap` fail on release 1.1's RTL (STATUS `00020002`, `00010002`
+  and `00010003` where `00010001` is due) and pass on 1.1.1.
 * Stage balance on 11 stages. The stage-balance script now takes the result
   SRAM's `A_DIN`, `A_ADDR`, `A_WEN` and `A_MEN` pins as stage s11, and the
   check requires every stage from s1 to s11. Earlier releases were measured
@@ -385,12 +385,13 @@ The bench (`tb/baarn_rtt_tb.sv`) is written from the specification and
 reads the model's cases in `tests/cases/`. Its eleven runs take about 6 s
 together (`make sim`, 5.2 s at commit 14d319c): the 8 MS/s workload, a
 burst, each reset alone in mid-traffic, the register map with reads meeting
-the result write, framing errors, the corner cases, 256 steps to the
-self-disarm, and arming again while a step is captured, while a step waits
-for its result, and right after the self-disarm with two results pending
-(`rearm_capture`, `rearm_result`, `rearm_wrap`). The three re-arming runs
-fail on release 1.1's RTL and pass on 1.1.1. Sign-off's function checks on
-1.1.1 (`signoff run --only lock,design,bench,coverage,mutants` at commit
+the result write, framing errors, the corner cases, steps until the
+sample 399 that brings STEP_COUNT to 256 disarms the engine, and arming
+again while a step is captured, while a step waits for its result, and
+right after the self-disarm with two results pending (`rearm_capture`,
+`rearm_result`, `rearm_wrap`). The three re-arming runs fail on release
+1.1's RTL and pass on 1.1.1. Sign-off's function checks on 1.1.1 (`signoff
+run --only lock,design,bench,coverage,mutants` at commit
 3ebc2c2, and again in run 016) pass: coverage 99.7% of lines and 99.3% of
 branches, and 28 of 30 mutants caught (19 of 20 in control logic). The
 three survivors are those of run 011, each read as invisible at the ports:
