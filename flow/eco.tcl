@@ -1,5 +1,6 @@
 # Timing ECO on the routed baarn_rtt
 source flow/setup.tcl
+source flow/diodes.tcl
 
 read_db $out/final.odb
 set ::clock_tree_built 1
@@ -56,7 +57,10 @@ proc cell_states {} {
 # enough buffers in series, at about 0.11 ns each at the slow corner, to come
 # within that, unless that would make its last register the latest. The
 # buffers are as strong as the tree's own, because a weaker one left twelve
-# clock pins over the 150 ps slew limit at the typical corner.
+# clock pins over the 150 ps slew limit at the typical corner. They stand at
+# the registers' centre, because the builder can leave a leaf driver about
+# 1,200 um of wire from its registers, and a lift buffer beside the driver
+# then drove that wire to 153 ps at the typical corner.
 set lift_window 0.45e-9
 set lift_step 0.11e-9
 sta::worst_slack_cmd max
@@ -91,15 +95,21 @@ dict for {name arrivals} $leaves {
     set net [dict get $leaf_nets $name]
     set driver ""
     set others 0
+    set sinks {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
-        if {[dict exists $register_cells [[$iterm getInst] getName]]} continue
+        if {[dict exists $register_cells [[$iterm getInst] getName]]} {
+            lappend sinks [[$iterm getInst] getLocation]
+            continue
+        }
         foreach output [[$iterm getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} { incr others }
         }
     }
-    if {$others || $driver eq ""} continue
-    dict set lifts [$net getName] [list $count $driver]
+    if {$others || $driver eq "" || ![llength $sinks]} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    dict set lifts [$net getName] [list $count $x $y]
 }
 set skew_before [expr {($latest - $earliest) * 1e9}]
 puts [format "eco: clk_core arrivals spread %.3f ns at slow, %d leaves to lift" $skew_before [dict size $lifts]]
@@ -184,8 +194,7 @@ if {$setup_before >= $setup_margin && $hold_before >= 0.0 && !$electrical_before
     set dbu [$block getDbUnitsPerMicron]
     set added 0
     dict for {name lift} $lifts {
-        lassign $lift count driver
-        lassign [$driver getLocation] x y
+        lassign $lift count x y
         for {set step 0} {$step < $count} {incr step} {
             insert_buffer -net $name -buffer_cell sg13g2_buf_16 -buffer_name clock_eco -net_name clock_eco_net \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -234,6 +243,9 @@ if {$setup_before >= $setup_margin && $hold_before >= 0.0 && !$electrical_before
     speed_result_stage 6.6
     balance_result_stage 6.6 0.15 3.5 swap
 
+    # Protect the macro pins whose nets the edits split
+    set diodes [protect_macro_nets]
+
     # Legalize only the new and resized cells
     set locked {}
     foreach inst [$block getInsts] {
@@ -247,6 +259,7 @@ if {$setup_before >= $setup_margin && $hold_before >= 0.0 && !$electrical_before
     }
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
+    diode_reach $diodes
 
     # Reroute the nets of every cell that changed
     set after [cell_states]

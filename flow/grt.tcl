@@ -1,5 +1,6 @@
 # Global route of baarn_rtt
 source flow/setup.tcl
+source flow/diodes.tcl
 
 read_db $out/cts.odb
 set ::clock_tree_built 1
@@ -16,6 +17,12 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# Put diodes beside the macros' inputs and the gates that they drive
+set diodes [protect_macro_nets]
+detailed_placement
+global_connect
+diode_reach $diodes
 
 # Route and stop on any overflow
 set reports $out/reports
@@ -39,7 +46,11 @@ repair_timing -setup_margin -0.3 -hold_margin 0.1 -repair_tns 50 -max_utilizatio
 balance_result_stage 6.6 0.2 3.5
 speed_result_stage 6.3
 balance_result_stage 6.6 0.2 3.5
+
+# Protect the macro pins whose nets repair split
+set diodes [protect_macro_nets]
 detailed_placement
+diode_reach $diodes
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max

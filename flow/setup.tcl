@@ -112,8 +112,9 @@ proc delay_result_inputs {margin floor} {
                 lappend left [get_full_name $endpoint]
                 break
             }
+            # Place the cell at the pin, since an SRAM's origin lies far from its pins
             set net [get_full_name [get_nets -of_objects $best]]
-            lassign [[sta::sta_to_db_inst [$best instance]] getLocation] x y
+            lassign [[sta::sta_to_db_pin $best] getAvgXY] found x y
             insert_buffer -net [string map {[ \\[ ] \\]} $net] -load_pins $best -buffer_cell sg13g2_dlygate4sd3_1 \
                 -buffer_name result_hold -net_name result_hold_net \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]

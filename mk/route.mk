@@ -5,7 +5,7 @@ SIGNOFF_PARASITICS ?=
 
 HELP += "  cts grt drt final           the flow from placement to that stage (THREADS=$(THREADS))" \
         "  gds                         final.odb, .def, .v, .gds and the layout picture final.png" \
-        "  eco                         repair, reroute and stream the routed design as eco.odb, eco.gds and eco.png" \
+        "  eco                         repair, reroute, mend strict antenna faults and stream the routed design as eco.odb, eco.gds and eco.png" \
         "  flow-skew flow-skew-final   clk_core skew after the tree, or on the extracted final layout, checked against $(SKEW_LIMIT_NS) ns" \
         "  route-clean                 remove the stages after placement"
 
@@ -37,7 +37,7 @@ flow-skew-final: $(FLOW_OUT)/reports/clock_skew_final.txt
 
 # Global route and antenna repair
 $(FLOW_OUT)/grt.stamp: FORCE | $(FLOW_OUT)/cts.odb
-	@$(STAMP) $@ "$(THREADS)" flow/grt.tcl $(OPENROAD_COMMON) $(FLOW_OUT)/cts.odb
+	@$(STAMP) $@ "$(THREADS)" flow/grt.tcl flow/diodes.tcl $(OPENROAD_COMMON) $(FLOW_OUT)/cts.odb
 
 $(FLOW_OUT)/grt.odb: $(FLOW_OUT)/grt.stamp
 	$(RUN_STAGE) grt $(OPENROAD) flow/grt.tcl
@@ -61,10 +61,12 @@ $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.gds flow/layout_picture.py
 
 # ECO on the routed database
 $(FLOW_OUT)/eco.stamp: FORCE | $(FLOW_OUT)/final.odb
-	@$(STAMP) $@ "$(THREADS)" flow/eco.tcl $(OPENROAD_COMMON) $(FLOW_OUT)/final.odb $(if $(SIGNOFF_PARASITICS),$(wildcard $(SIGNOFF_PARASITICS)/slow*.spef $(SIGNOFF_PARASITICS)/fast*.spef))
+	@$(STAMP) $@ "$(THREADS)" flow/eco.tcl flow/diodes.tcl flow/eco_antenna.tcl flow/stream.py scripts/antenna_rounds.sh \
+	    scripts/check_antenna.py scripts/antenna_deck.py $(OPENROAD_COMMON) $(FLOW_OUT)/final.odb $(if $(SIGNOFF_PARASITICS),$(wildcard $(SIGNOFF_PARASITICS)/slow*.spef $(SIGNOFF_PARASITICS)/fast*.spef))
 
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp
 	SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(RUN_STAGE) eco $(OPENROAD) flow/eco.tcl
+	$(RUN_STAGE) eco_antenna scripts/antenna_rounds.sh $(ANTENNA_DECK) 3
 
 $(FLOW_OUT)/eco.gds: $(FLOW_OUT)/eco.odb flow/stream.py
 	DESIGN_DEF=$(FLOW_OUT)/eco.def DESIGN_GDS=$@ $(RUN_STAGE) stream_eco klayout -zz -r flow/stream.py

@@ -16,7 +16,7 @@ HELP += "  signoff                     release 1.1.1: flow to the ECO'd GDS, vie
 # balance is held on the placed design and on the extracted ECO layout.
 SIGNOFF_REPORTS := $(SRAM_REPORT) $(FLOW_OUT)/reports/sram_paths_eco.txt $(FLOW_OUT)/reports/clock_skew_final.txt
 
-signoff-checks: $(FLOW_OUT)/eco.gds flow-checks flow-stages flow-stages-eco flow-skew flow-skew-eco flow-tests handoff-tests $(SIGNOFF_REPORTS)
+signoff-checks: $(FLOW_OUT)/eco.gds flow-checks flow-stages flow-stages-eco flow-skew flow-skew-eco flow-tests handoff-tests antenna antenna-tests $(SIGNOFF_REPORTS)
 	CHECK_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/check_supply.tcl
 	CHECK_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/check_scan_chains.tcl
 	CHECK_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/check_fanout.tcl
