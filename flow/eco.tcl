@@ -114,6 +114,26 @@ dict for {name arrivals} $leaves {
 set skew_before [expr {($latest - $earliest) * 1e9}]
 puts [format "eco: clk_core arrivals spread %.3f ns at slow, %d leaves to lift" $skew_before [dict size $lifts]]
 
+# Find the clock leaves with slow edges
+# The tree builder can put registers spread over 900 um on one leaf. One
+# such leaf, driven by a sg13g2_buf_8, read 0.209 ns at its slowest clock
+# pin on this extraction, 0.230 ns at the slow corner in sign-off and 152 ps
+# against the 150 ps limit at the typical corner, while every other leaf
+# read under 0.17 ns here. A leaf over 0.18 ns that is not lifted gets its
+# driving buffer sized up to the tree's sg13g2_buf_16.
+set slow_leaves {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property $pin slew_max] <= 0.18} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[dict exists $lifts [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_buf_(1|2|4|8)$} [[$inst getMaster] getName]]} continue
+    dict set slow_leaves [$inst getName] [$net getName]
+}
+puts "eco: [dict size $slow_leaves] clock leaves over 0.18 ns of slew to size up"
+
 # Find the SRAM outputs over their load
 # Placement puts each output's gates against its pin, so this is a guard. An
 # output whose extracted load passes 50 fF, which sign-off's 12% more
@@ -180,7 +200,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: [dict size $bare_ports] ports without a buffer"
 
-set edits [expr {[dict size $lifts] + [dict size $sram_outputs] + [dict size $sram_inputs] + [dict size $bare_ports]}]
+set edits [expr {[dict size $lifts] + [dict size $slow_leaves] + [dict size $sram_outputs] + [dict size $sram_inputs] + [dict size $bare_ports]}]
 set setup_margin 0.15e-9
 if {$setup_before >= $setup_margin && $hold_before >= 0.0 && !$electrical_before && !$edits} {
     puts "eco: nothing fails, the routed database is kept as it is"
@@ -202,6 +222,11 @@ if {$setup_before >= $setup_margin && $hold_before >= 0.0 && !$electrical_before
         }
     }
     puts "eco: $added buffers lift [dict size $lifts] clk_core leaves"
+
+    # Size up the drivers of the slow leaves
+    dict for {name net} $slow_leaves {
+        replace_cell [get_cells $name] sg13g2_buf_16
+    }
 
     # Buffer the SRAM outputs beside their pins
     dict for {name location} $sram_outputs {
