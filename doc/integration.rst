@@ -6,7 +6,57 @@ chip. It sits between the modem to the north and the application subsystem
 to the south, and it uses Metal1 to TopMetal1. TopMetal2 is left to the top
 level, including over the block. The figures on this page are release
 1.1.1's, from run 016 (``runs/016-release-1.1.1.rst``), unless another run
-is named.
+is named. Release 1.1.2 changes those listed in its section.
+
+Release 1.1.2
+-------------
+
+Release 1.1.2 is release 1.1.1 laid out again with antenna diodes at the
+SRAMs. Every SRAM input that no tie cell drives and every gate that an SRAM
+output drives has its own ``sg13g2_antennanp``, and the ECO stage puts a
+diode at each gate that the strict antenna deck still finds over the
+limit. The function, ports, pin shapes and places, pin order and outline
+are release 1.1.1's. The GDS passes the kit's antenna deck made strict
+(``make antenna``), which counts a diode or driver only from the layer
+that joins it to the gate and so finds faults that the kit's deck and
+OpenROAD's check pass. Release 1.1.1's GDS, built again, has 10 gates over
+the limit of 200 inside three SRAMs, the worst at 220 (run 017).
+
+The netlist holds the new diodes, which carry no function and have no
+timing arcs. The clock trees are built by the same steps. The models'
+insertion delays move by less than 0.03 ns and the mean ``clk_core``
+arrival by 0.05 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1.1 (run 016)
+     - Release 1.1.2 (run 017)
+   * - ``clk_core`` model insertion, slow
+     - 2.55 to 2.98 ns
+     - 2.56 to 3.00 ns
+   * - ``clk_core`` model insertion, fast
+     - 1.10 to 1.34 ns
+     - 1.11 to 1.37 ns
+   * - ``clk_reg`` model insertion, slow
+     - 0.67 to 0.73 ns
+     - 0.67 to 0.74 ns
+   * - ``clk_reg`` model insertion, fast
+     - 0.30 to 0.33 ns
+     - 0.30 to 0.33 ns
+   * - ``clk_core`` mean arrival, slow and fast
+     - 3.10, 1.33 ns
+     - 3.15, 1.35 ns
+   * - ``clk_reg`` mean arrival, slow and fast
+     - 0.94, 0.40 ns
+     - 0.93, 0.40 ns
+   * - power on the workload, typical (clock group)
+     - 14.87 mW (8.02)
+     - 14.84 mW (7.99)
+
+A top level built with release 1.1.1 reads the 1.1.2 views in their place
+and checks its clock balance and hold again.
 
 Release 1.1.1
 -------------

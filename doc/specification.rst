@@ -655,7 +655,7 @@ Every SRAM input and every gate that an SRAM output drives has its own
 antenna diode (``sg13g2_antennanp``) on its net. The SRAMs' pin wires
 take up to 41% of the kit's antenna ratio limit of 200, and the router's
 antenna repair sees neither those wires nor the gates inside a macro, so
-without the diodes some of these nets broke the limit in the GDS. The
+these nets can break the limit in the GDS while the router's check passes. The
 global-route stage puts each diode at its pin before routing and
 legalizes it into the nearest free row, and a diode joined there on a low
 layer protects every layer above it. An input tied to a constant needs

@@ -58,9 +58,8 @@ proc cell_states {} {
 # within that, unless that would make its last register the latest. The
 # buffers are as strong as the tree's own, because a weaker one left twelve
 # clock pins over the 150 ps slew limit at the typical corner. They stand at
-# the registers' centre, because the builder can leave a leaf driver about
-# 1,200 um of wire from its registers, and a lift buffer beside the driver
-# then drove that wire to 153 ps at the typical corner.
+# the registers' centre, because a leaf driver can lie over 1,000 um of wire
+# from its registers, and a buffer beside it would drive that whole wire.
 set lift_window 0.45e-9
 set lift_step 0.11e-9
 sta::worst_slack_cmd max
@@ -115,12 +114,11 @@ set skew_before [expr {($latest - $earliest) * 1e9}]
 puts [format "eco: clk_core arrivals spread %.3f ns at slow, %d leaves to lift" $skew_before [dict size $lifts]]
 
 # Find the clock leaves with slow edges
-# The tree builder can put registers spread over 900 um on one leaf. One
-# such leaf, driven by a sg13g2_buf_8, read 0.209 ns at its slowest clock
-# pin on this extraction, 0.230 ns at the slow corner in sign-off and 152 ps
-# against the 150 ps limit at the typical corner, while every other leaf
-# read under 0.17 ns here. A leaf over 0.18 ns that is not lifted gets its
-# driving buffer sized up to the tree's sg13g2_buf_16.
+# The tree builder can put registers spread over 900 um on one leaf, whose
+# far pins then pass the 150 ps clock slew limit at the typical corner. A
+# leaf over 0.18 ns at the slow corner on this extraction, which reads about
+# 10% under sign-off's, gets its driving buffer sized up to the tree's
+# sg13g2_buf_16 unless it is lifted.
 set slow_leaves {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[get_property $pin slew_max] <= 0.18} continue

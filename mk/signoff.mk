@@ -4,7 +4,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DB := $(FLOW_OUT)/eco.odb
 
-HELP += "  signoff                     release 1.1.1: flow to the ECO'd GDS, views, every project check and the sign-off run" \
+HELP += "  signoff                     release 1.1.2: flow to the ECO'd GDS, views, every project check and the sign-off run" \
         "  signoff-checks              floorplan, supply, scan chain, fanout, constraint, stage and skew checks, and the checks' bad-input tests"
 
 .PHONY: signoff signoff-checks signoff-release-build

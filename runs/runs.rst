@@ -194,3 +194,17 @@ placement report's standard-cell area plus the 412,060 um2 of the SRAMs.
      - 0 (router and sign-off)
      - 1,271,541 (sign-off standard cells and SRAMs)
      - :doc:`016-release-1.1.1`
+   * - 017
+     - fd3bd2b
+     - release 1.1.2 from an empty build folder, ``make signoff``:
+       antenna diodes at the SRAMs and the strict antenna check;
+       SIGNOFF PASS ``baarn_rtt`` and every project check, no gate over
+       the strict antenna limit; layouts 017a to 017c before it each failed
+       one check (electrical, clocks twice)
+     - +0.007 (sign-off)
+     - 0
+     - +0.066 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 1,271,588 (sign-off standard cells and SRAMs)
+     - :doc:`017-antenna-diodes`

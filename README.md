@@ -8,12 +8,86 @@ quarter-sample phases, in 6 lanes, fits the correlation peak and writes a
 register port. It is hardened as one flat block, `baarn_rtt`, on IHP SG13G2
 at 117.5 MHz, with five kit SRAMs.
 
-![Routed and ECO'd layout of release 1.1.1, run 016](runs/figures/eco-016.png)
+![Routed and ECO'd layout of release 1.1.2, run 017](runs/figures/eco-017.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), the
 review findings in [doc/design_review.rst](doc/design_review.rst), and the
 hand-off views in [doc/integration.rst](doc/integration.rst).
+
+## Release 1.1.2
+
+Release 1.1.2 is release 1.1.1 laid out again with antenna diodes at the
+SRAMs. It is commit fd3bd2b, signed off by run 017
+([runs/017-antenna-diodes.rst](runs/017-antenna-diodes.rst)). Later
+commits change documents and comments only.
+
+* Antenna faults at the SRAMs. The kit's antenna deck, made strict so that
+  a diode or driver protects a gate only from the layer that joins it
+  (`make antenna`), finds 10 gates over the limit of 200 inside three
+  SRAMs on release 1.1.1's GDS, the worst at 220 near capture bank 0's
+  `A_CLK`. Sign-off's antenna check, OpenROAD's `check_antennas`, passes
+  them, since it sees neither the SRAMs' own pin wires, which take up to
+  41% of the limit, nor the gates inside. The global-route stage now puts
+  an `sg13g2_antennanp` beside every SRAM input that no tie cell drives
+  and every gate that an SRAM output drives (415 diodes), and the
+  global-route and ECO stages add one wherever repair moves such a pin to
+  a new net (`flow/diodes.tcl`).
+* Antenna faults on ordinary nets. Where the router joins a gate to its
+  driver only through a higher layer, the strict deck also finds gates on
+  ordinary nets (one at 203 in this layout). The ECO stage runs the deck
+  on its layout and puts a diode at each failing gate, up to twice
+  (`scripts/antenna_rounds.sh`, `flow/eco_antenna.tcl`).
+* The check. `make antenna` runs the strict deck on the final GDS and
+  names the cell of each failing gate. `make antenna-tests` shows it
+  failing on small layouts with a gate over the limit, one of them with a
+  diode that only Metal2 joins, on broken reports and on a changed kit
+  deck. Both run in `make signoff`.
+* Flow details. Hold delay cells at the result SRAM stand at their pin,
+  the ECO's clock lift buffers stand at their registers' centre, and the
+  ECO sizes up the driver of a clock leaf whose slowest pin passes 0.18 ns
+  at the slow corner, such as lane 2's leaf of six registers over 900 um,
+  to keep the clock slew at the typical corner under 150 ps.
+
+Run 017 ran `make signoff THREADS=8 SIGNOFF_JOBS=8` in a fresh clone of
+fd3bd2b with an empty build folder and an empty `HOME`. The first call
+built the flow, the views and the checks' inputs and then stopped after
+the builds with no process left and no error in its log (82 min). A
+second call in the same folder found every stage up to date and ran the
+rest (33 min). It gave `SIGNOFF PASS baarn_rtt: 28 passed; not
+applicable: lock, frozen, rebuilt, levels, faults, record` and `make
+signoff: every check passed`, with the strict antenna check and its tests,
+and every other project script, passing. The clone has no locked limits
+beside it, so lock was not applicable there. `signoff run
+signoff/baarn_rtt.toml --release` on a build of the same files beside the
+locked limits gave `SIGNOFF PASS baarn_rtt: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`, lock and record included. Setup is met by +0.007 ns, on capture bank 0's read
+path to `derot_in_i[7]`, whose read-data nets now also carry the diodes of
+the gates that they drive. Release 1.1.1's worst path had +0.067 ns.
+
+| Target | Limit | Release 1.1.2 (run 017) | Release 1.1.1 (run 016) |
+| --- | --- | --- | --- |
+| Antenna ratio, strict deck on the GDS | 200 (kit's rules) | no gate over the limit | 10 gates over, worst 220 (rebuilt in run 017) |
+| Setup, both modes, every corner | met | +0.007 ns (sign-off) | +0.067 ns |
+| Hold, both modes, every corner | met | +0.066 ns (sign-off) | +0.073 ns |
+| Clock pin slew at typical | 150 ps | 135.4 ps | 141.9 ps |
+| Stage balance, extracted ECO layout | within 1.5 ns | 0.980 ns over s1 to s11 (s11 5.748 ns) | 0.980 ns over s1 to s11 |
+| Skew on clk_core, extracted ECO layout | 0.6 ns | 0.440 ns slow, 0.242 ns fast | 0.474 ns slow, 0.232 ns fast |
+| Static IR drop | 3% per rail | 0.067% | 0.067% |
+| Power on the workload, typical | | 14.84 mW (clock group 7.99) | 14.87 mW (clock group 8.02) |
+| Cells | about 31,000 (estimate); planned 50,304 | 50,895 logic cells, 3,804 scan flops (sign-off size); 548 antenna diodes, 422 of them at the SRAMs and failing gates | 50,895 logic cells, 3,804 scan flops; 139 antenna diodes |
+| Die, pins, pin order | those of release 1.1 | unchanged | unchanged |
+
+Closed for release 1.1.2: the antenna faults of release 1.1.1's GDS and
+their check, seen to fail on bad inputs; the sign-off and every project
+check on the new database, in the closing run from an empty build folder.
+
+Open for release 1.1.2: the strict deck is the project's own check, so
+sign-off does not hold it. It runs in `make signoff` and in the ECO stage,
+not in CI, which runs the flow only to placement. Faults on ordinary nets
+depend on how the router joins each gate, so any new route can bring one,
+and only those two runs catch it. The rest of release 1.1.1's open items
+stand.
 
 ## Release 1.1.1
 
@@ -360,24 +434,25 @@ outline whatever the synthesized area.
 
 ## Targets
 
-Release 1.1.1's figures, from run 016 at commit ab0e24c unless the row says
+Release 1.1.2's figures, from run 017 at commit fd3bd2b unless the row says
 otherwise.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Peak-to-timestamp latency | at most 20 cycles | 11 cycles | 016, ab0e24c |
-| Step deadline | at most 24,000 ns | 20,943 ns | 016, ab0e24c |
-| Sustained sample rate | at least 8,000 ksps | 20,560 ksps over bench run `burst`, a finite burst whose first steps fill both bank pairs; 19,239 ksps in a long burst (2,443 cycles a step at 6 lanes, specification) | 016, ab0e24c |
-| SRAM area | at least 412,000 um2 | 412,060 um2 | 016, ab0e24c |
-| Setup, both modes, every corner | met | +0.067 ns at slow (sign-off) | 016, ab0e24c |
-| Hold, both modes, every corner | met | +0.073 ns (sign-off) | 016, ab0e24c |
-| Port budgets | modem in 40%, ready, done and interrupt out 45%, register port 50% | set in the SDC of both modes and met within the slack above (sign-off sdc and slack) | 016, ab0e24c |
-| Skew on clk_core | 0.6 ns | 0.474 ns slow, 0.232 ns fast, extracted ECO layout | 016, ab0e24c |
-| Stage balance | within 1.5 ns | 0.980 ns over s1 to s11 on the extracted ECO layout, 1.433 ns placed | 016, ab0e24c |
-| Fanout after placement | at most 20 | no net over 20 | 016, ab0e24c |
-| Static IR drop | 3% per rail | 0.067% VDD, 0.059% VSS, fed at every TopMetal1 strap | 016, ab0e24c |
-| Cells | about 31,000 (estimate); planned size 50,304 | 50,895 logic cells (sign-off size) | 016, ab0e24c |
-| Die | 4:1 at 53%, at most 2,170,000 um2 | 2,946.16 x 736.54 um (2,169,965 um2), 61.2% with the cells after the ECO | 016, ab0e24c |
+| Peak-to-timestamp latency | at most 20 cycles | 11 cycles | 017, fd3bd2b |
+| Step deadline | at most 24,000 ns | 20,943 ns | 017, fd3bd2b |
+| Sustained sample rate | at least 8,000 ksps | 20,560 ksps over bench run `burst`, a finite burst whose first steps fill both bank pairs; 19,239 ksps in a long burst (2,443 cycles a step at 6 lanes, specification) | 017, fd3bd2b |
+| SRAM area | at least 412,000 um2 | 412,060 um2 | 017, fd3bd2b |
+| Setup, both modes, every corner | met | +0.007 ns at slow (sign-off) | 017, fd3bd2b |
+| Hold, both modes, every corner | met | +0.066 ns (sign-off) | 017, fd3bd2b |
+| Port budgets | modem in 40%, ready, done and interrupt out 45%, register port 50% | set in the SDC of both modes and met within the slack above (sign-off sdc and slack) | 017, fd3bd2b |
+| Skew on clk_core | 0.6 ns | 0.440 ns slow, 0.242 ns fast, extracted ECO layout | 017, fd3bd2b |
+| Stage balance | within 1.5 ns | 0.980 ns over s1 to s11 on the extracted ECO layout, 1.433 ns placed | 017, fd3bd2b |
+| Fanout after placement | at most 20 | no net over 20 | 017, fd3bd2b |
+| Static IR drop | 3% per rail | 0.067% VDD, 0.059% VSS, fed at every TopMetal1 strap | 017, fd3bd2b |
+| Antenna ratio, strict deck on the GDS | 200 (kit's rules) | no gate over the limit (`make antenna`) | 017, fd3bd2b |
+| Cells | about 31,000 (estimate); planned size 50,304 | 50,895 logic cells (sign-off size) | 017, fd3bd2b |
+| Die | 4:1 at 53%, at most 2,170,000 um2 | 2,946.16 x 736.54 um (2,169,965 um2), 61.2% with the cells after the ECO | 017, fd3bd2b |
 
 ## Verification
 
@@ -408,13 +483,14 @@ three survivors are those of run 011, each read as invisible at the ports:
 Further checks of the project's own: `make scan-sim` (all 8 chains),
 `make four-state` (no control output unknown after reset, RTL and netlist),
 `make flow-checks` and `make flow-tests` (each check seen to fail on a bad
-input), the skew and stage-balance scripts, and the hand-off view check
-with `make handoff-tests`.
+input), the skew and stage-balance scripts, the hand-off view check
+with `make handoff-tests`, and the strict antenna check of the GDS with
+`make antenna-tests`.
 
 ## Using the repository
 
 You need the tools installed on this machine: Yosys with `read_slang`,
-OpenROAD, Verilator 5, Icarus Verilog 13, Python 3.11, the IHP SG13G2 kit in
+OpenROAD, KLayout, Verilator 5, Icarus Verilog 13, Python 3.11, the IHP SG13G2 kit in
 `$PDK_ROOT/ihp-sg13g2` with the flow platform in `$FLOW_HOME/platforms/ihp-sg13g2`,
 and the `signoff` command, which is the project's sign-off. Only a
 `SIGNOFF PASS` from `signoff run signoff/baarn_rtt.toml` counts as signed off.
@@ -453,6 +529,7 @@ Other targets:
 | `make cts grt drt final eco` | the flow from placement through the clock tree, global and detailed routing, the final views and the ECO |
 | `make handoff` | GDS, LEF, both modes' Liberty and SPEF at the slow and fast corners, netlist, SPEF, SDC by mode and pin order, in `build/flow/handoff`, then read back as the top level would |
 | `make handoff-tests` | the view check run on five broken views, where it must fail |
+| `make antenna antenna-tests` | the kit's antenna deck, made strict, on the ECO'd GDS, and the check seen to fail on small bad layouts, broken reports and a changed kit deck |
 | `make scan-sim four-state` | the scan shift simulation through every chain, and the four-state simulation after reset |
 | `make replica-bias-check replica-bias-tests` | the bias check at `REPLICA_BIAS_SEED` (default 1), and the same check seen to fail on the release 1.0 table |
 | `make lp-copy lp-sim lp-registers` | a copy of the project with `lp/` laid over it in `build/lp/src`, its bench runs, and the register compare of the 1.1.1 and 1.2 netlists |
@@ -460,7 +537,7 @@ Other targets:
 | `make lp-compare` | release 1.1's and 1.2's sign-off figures side by side (`scripts/compare_reports.py`), which `make lp-signoff-run` also writes |
 | `make lp-power-estimate` | a power estimate of the 1.2 clock-tree database on the RTL workload's activity |
 | `make lp-signoff-run lp-power-table` | the sign-off run of `baarn_rtt_lp` and the power table of its report |
-| `make signoff` | release 1.1.1 from a clean checkout: the flow to the ECO'd GDS, its views, every project check and `signoff run signoff/baarn_rtt.toml --record` |
+| `make signoff` | release 1.1.2 from a clean checkout: the flow to the ECO'd GDS, its views, every project check and `signoff run signoff/baarn_rtt.toml --record` |
 
 `build/` can be a link to a cache folder. Stages are redone when the content
 of their inputs changes, and `THREADS` (default 4) is pinned so that runs
@@ -476,11 +553,11 @@ repeat exactly.
 | `tb/` | the self-checking testbench |
 | `tests/unit/` | unit tests of the RTL |
 | `tests/dft/` | the scan shift and four-state benches, and their bad inputs |
-| `tests/flow/`, `tests/handoff/` | bad inputs on which the flow and view checks must fail |
+| `tests/flow/`, `tests/handoff/`, `tests/antenna/` | bad inputs on which the flow, view and antenna checks must fail |
 | `sdc/` | constraints by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and release 1.1's pin table; `eco1_*.tcl` are release 1.1's ECO stages, outside the build |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations (`baarn_rtt.toml` for the project's release, now 1.1.1; `baarn_rtt_eco1.toml` for release 1.1 at commit 143e819; `baarn_rtt_lp.toml` for 1.2), locked limits and open items |
+| `signoff/` | sign-off configurations (`baarn_rtt.toml` for the project's release, now 1.1.2; `baarn_rtt_eco1.toml` for release 1.1 at commit 143e819; `baarn_rtt_lp.toml` for 1.2), locked limits and open items |
 | `eco/` | the release 1.1 patch and its make file, outside the build, and release 1.1's clock insertion |
 | `lp/` | release 1.2's RTL, clock-tree and ECO scripts, laid over a copy of the project, and its register list |
 | `tests/lp/`, `tests/power/`, `tests/power_table/`, `tests/insertion/` | bad inputs on which the register compare, power estimate, power table and insertion check must fail |
