@@ -651,17 +651,17 @@ a 75.6 um pitch, which are the block's supply pins. Metal5 straps 2 um wide
 at an 8 um pitch cross the SRAMs' Metal4 supply pins. Signals route on
 Metal1 to TopMetal1, because TopMetal2 belongs to the top level.
 
-Every SRAM input and every gate that an SRAM output drives has its own
-antenna diode (``sg13g2_antennanp``) on its net. The SRAMs' pin wires
-take up to 41% of the kit's antenna ratio limit of 200, and the router's
-antenna repair sees neither those wires nor the gates inside a macro, so
-these nets can break the limit in the GDS while the router's check passes. The
-global-route stage puts each diode at its pin before routing and
-legalizes it into the nearest free row, and a diode joined there on a low
-layer protects every layer above it. An input tied to a constant needs
-none, because its own tie cell's diffusion protects it in the same way.
-The global-route and ECO stages add a diode wherever repair has put such
-a pin on a new net (``flow/diodes.tcl``).
+Every SRAM input that no tie cell drives and every gate that an SRAM
+output drives has its own antenna diode (``sg13g2_antennanp``) on its net.
+The SRAMs' pin wires take up to 41% of the kit's antenna ratio limit of
+200, and the router's antenna repair sees neither those wires nor the
+gates inside a macro, so these nets can break the limit in the GDS while
+the router's check passes. The global-route stage puts each diode at its
+pin before routing and legalizes it into the nearest free row, and a diode
+joined there on a low layer protects every layer above it. An input tied
+to a constant needs none, because its own tie cell's diffusion protects it
+in the same way. The global-route and ECO stages add a diode wherever
+repair has put such a pin on a new net (``flow/diodes.tcl``).
 
 The kit's antenna deck counts a diode or driver anywhere on a net as
 protection on every layer. The project's copy of it, made strict by

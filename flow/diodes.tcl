@@ -27,7 +27,7 @@ proc served_pins {} {
     return $served
 }
 
-# Put an antenna diode beside each macro input and each gate that a macro drives
+# Put an antenna diode beside each untied macro input and each gate that a macro drives
 # The macros' own wires add up to 41% of the ratio limit to the gates on
 # their nets, and check_antennas sees neither those wires nor the gates
 # inside, so repair_antennas leaves such nets over the limit in the GDS. A

@@ -72,12 +72,12 @@ Diodes at the SRAMs
 -------------------
 
 Before global routing, ``protect_macro_nets`` (``flow/diodes.tcl``) puts
-an ``sg13g2_antennanp`` at every SRAM input and at every gate that an SRAM
-output drives, and legalizes them. Inputs driven by their own tie cell
-(667 of the 906, the BIST port, byte masks and ``A_DLY``) need none. Each
-diode keeps the pin that it serves as a property, so later calls in the
-global-route stage after repair and in the ECO stage add a diode only
-where repair has put the pin on a new net::
+an ``sg13g2_antennanp`` at every SRAM input that no tie cell drives and at
+every gate that an SRAM output drives, and legalizes them. Inputs driven
+by their own tie cell (667 of the 906, the BIST port, byte masks and
+``A_DLY``) need none. Each diode keeps the pin that it serves as a
+property, so later calls in the global-route stage after repair and in the
+ECO stage add a diode only where repair has put the pin on a new net::
 
     protect: 239 diodes at macro inputs and 176 at gates that macros drive, 667 inputs tied
     protect: 415 new diodes, the farthest 53.7 um from its pin

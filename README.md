@@ -80,7 +80,9 @@ the gates that they drive. Release 1.1.1's worst path had +0.067 ns.
 
 Closed for release 1.1.2: the antenna faults of release 1.1.1's GDS and
 their check, seen to fail on bad inputs; the sign-off and every project
-check on the new database, in the closing run from an empty build folder.
+check on the new database, in the closing run from an empty build folder;
+CI (`.ci/run`) at fb4c310, which differs from fd3bd2b in documents and
+comments only, in 627 s.
 
 Open for release 1.1.2: the strict deck is the project's own check, so
 sign-off does not hold it. It runs in `make signoff` and in the ECO stage,
